@@ -1,0 +1,261 @@
+===========================
+Ganzhou-CSU interface
+===========================
+
+1 Overview
+==========
+
+Ganzhou-CSU receives clip-space vertices and index triangles from primitive
+assembly on its west edge and sends one 768-bit setup packet for every
+visible triangle to the rasterizer on its east edge. Configuration and
+memory test run through an APB4 port on the south edge. The core runs on
+``clk`` and the APB port on ``pclk``. The two clocks are asynchronous.
+
+2 Ports
+=======
+
+2.1 Port list
+-------------
+
+All ports are listed below. Directions are seen from the block. Every data
+port is registered at the block edge, and no combinational path runs from
+an input port to an output port.
+
+============== ===== ===== ======== ============================================
+Port           Dir   Width Clock    Function
+============== ===== ===== ======== ============================================
+clk            in    1     -        core clock, 1.2 GHz
+rst_n          in    1     async    core reset, active low
+pclk           in    1     -        APB clock, 200 MHz
+presetn        in    1     async    APB reset, active low
+vtx_valid      in    1     clk      vertex write valid
+vtx_ready      out   1     clk      vertex write ready
+vtx_data       in    144   clk      vertex write (see 2.2)
+tri_valid      in    1     clk      triangle valid
+tri_ready      out   1     clk      triangle ready
+tri_data       in    64    clk      triangle (see 2.3)
+ras_valid      out   1     clk      packet valid
+ras_ready      in    1     clk      packet ready
+ras_data       out   768   clk      setup packet (see the arithmetic section)
+apb_psel       in    1     pclk     APB select
+apb_penable    in    1     pclk     APB enable
+apb_pwrite     in    1     pclk     APB write
+apb_paddr      in    12    pclk     APB byte address
+apb_pwdata     in    32    pclk     APB write data
+apb_pstrb      in    4     pclk     APB byte strobes
+apb_pprot      in    3     pclk     APB protection, ignored
+apb_prdata     out   32    pclk     APB read data
+apb_pready     out   1     pclk     APB ready
+apb_pslverr    out   1     pclk     APB error
+scan_en        in    1     -        scan shift enable
+scan_mode      in    1     -        test mode, holds every clock gate open
+scan_in        in    16    -        scan chain inputs
+scan_out       out   16    -        scan chain outputs
+============== ===== ===== ======== ============================================
+
+A transfer on a valid/ready port happens at a rising edge of ``clk`` where
+both are high. Valid never depends on ready, and the data is held until
+the transfer.
+
+2.2 Vertex write
+----------------
+
+A vertex write stores one clip-space position in the position cache. Its
+fields are given below.
+
+========= ===== ===========================================
+Bits      Width Field
+========= ===== ===========================================
+31:0      32    x, FP32
+63:32     32    y, FP32
+95:64     32    z, FP32
+127:96    32    w, FP32
+137:128   10    cache slot
+143:138   6     reserved, ignored
+========= ===== ===========================================
+
+2.3 Triangle
+------------
+
+A triangle names three cache slots and carries a tag to its packets. Its
+fields are given below.
+
+========= ===== ===========================================
+Bits      Width Field
+========= ===== ===========================================
+9:0       10    slot of vertex 0
+19:10     10    slot of vertex 1
+29:20     10    slot of vertex 2
+63:30     34    tag, copied into every packet of the triangle
+========= ===== ===========================================
+
+2.4 Packets
+-----------
+
+Packets leave in API order, which is the order in which their triangles
+were accepted. The packets of a clipped triangle leave together, in fan
+order. A triangle that is discarded, rejected, clipped away or culled
+sends no packet. The packet format is given in the arithmetic section.
+
+3 Shared resources
+==================
+
+The outcome is fixed wherever two requests can meet on one address or
+resource. The cases are listed below.
+
+========================================== ======================================================================
+Case                                       Outcome
+========================================== ======================================================================
+Vertex write and triangle fetch in one     Each bank serves its requests in acceptance order. A vertex accepted
+bank in one cycle                          at an earlier edge than a triangle is visible to it. A vertex accepted
+                                           at the same edge as the triangle, or later, is not.
+Slot rewrite after acceptance              A slot may be rewritten from the edge on which the last triangle
+                                           that reads it is accepted. That triangle sees the old value.
+Triangle reading a slot never written      The triangle reads whatever the cache holds (after reset or BIST this
+                                           is undefined).
+Commit against traffic                     Both input ports close within two edges of the synchronized request.
+                                           Every triangle accepted before they close is finished with the old
+                                           configuration and its packets are sent. The new configuration applies
+                                           to every triangle accepted after the commit. Vertex writes wait too,
+                                           because a steady vertex stream would otherwise hold the commit off.
+BIST against traffic                       Both input ports close, every accepted triangle is finished and its
+                                           packets are sent, then the march test runs. The position cache holds
+                                           no valid vertex afterwards.
+Commit or BIST start while either is busy  Refused with PSLVERR, no effect.
+Shadow write while a commit is busy        Refused with PSLVERR, no effect. Shadow writes during a BIST are taken.
+Core reset alone (rst_n)                   See 5.2. Everything in flight in the core is lost.
+APB reset alone (presetn)                  See 5.3. Traffic goes on. A commit in progress in the core finishes.
+Both resets                                Both of the above. After both end the block is as after power-up,
+                                           except the shadow registers, which keep their contents.
+========================================== ======================================================================
+
+4 Registers
+===========
+
+4.1 Register map
+----------------
+
+The registers are 32 bits wide at the byte addresses below. An access to
+any other address gets PSLVERR and reads as zero. PREADY is high, with no
+wait states, except while the APB domain is in reset. PPROT is ignored.
+
+======= =========== ==== ============ ===========================================================
+Address Name        Type Reset        Function
+======= =========== ==== ============ ===========================================================
+0x000   ID          RO   0x4353_5501  block identifier
+0x004   STATUS      RO   see 4.2      commit and BIST state
+0x008   CONTROL     WO   -            bit 0 COMMIT, bit 1 BIST_START; reads as zero
+0x00C   BIST_FAIL   RO   0            per-macro fail flags (see 4.3)
+0x010   GB_X        RW   not reset    guard-band factor gx, FP32 (active default 16384.0)
+0x014   GB_Y        RW   not reset    guard-band factor gy, FP32 (active default 16384.0)
+0x018   VP_SCALE_X  RW   not reset    viewport scale in x, pixels, FP32 (active default 1.0)
+0x01C   VP_SCALE_Y  RW   not reset    viewport scale in y, pixels, FP32 (active default 1.0)
+0x020   VP_OFFSET_X RW   not reset    viewport offset in x, pixels, FP32 (active default 0.0)
+0x024   VP_OFFSET_Y RW   not reset    viewport offset in y, pixels, FP32 (active default 0.0)
+0x028   CULL        RW   not reset    bit 0 cull back faces, bit 1 cull front faces
+                                      (active default 0); bits 31:2 read as zero
+0x02C   W_FLOOR     RW   not reset    w floor, FP32 (active default 2^-20 = 0x3580_0000)
+======= =========== ==== ============ ===========================================================
+
+Registers GB_X to W_FLOOR are shadows. Writes honour PSTRB, and reads
+return the shadow. The core uses active copies, which rst_n sets to the
+defaults in the table and a commit loads from the shadows. presetn leaves
+the shadows unchanged. GB_X and GB_Y must be positive normal values, and
+W_FLOOR must be positive.
+
+4.2 STATUS
+----------
+
+STATUS holds the fields below.
+
+===== =========== ===========================================================
+Bit   Name        Function
+===== =========== ===========================================================
+0     COMMIT_BUSY a commit is in progress, or the handshake is not yet idle
+1     BIST_BUSY   a BIST is in progress, or the handshake is not yet idle
+2     BIST_DONE   BIST_FAIL holds the result of a finished BIST
+3     BIST_PASS   BIST_DONE and no fail flag set
+===== =========== ===========================================================
+
+After presetn both busy bits read as one until the acknowledge from the
+core has been seen low, which takes a few ``pclk`` cycles.
+
+4.3 BIST_FAIL
+-------------
+
+Each bit flags one macro. The bits are cleared when a BIST starts.
+
+======= ====================================================
+Bits    Macro
+======= ====================================================
+7:0     position cache, bank b low half at 2b, high at 2b+1
+13:8    clip store macros 0 to 5
+15:14   descriptor banks 0 and 1
+18:16   packet bank 0, parts 0 to 2 (part 0 holds bits 255:0)
+21:19   packet bank 1, parts 0 to 2
+======= ====================================================
+
+4.4 Errors
+----------
+
+PSLVERR is given for the accesses below. The access then has no effect.
+
+=============================================================== =========
+Access                                                          Response
+=============================================================== =========
+any access outside the map                                      PSLVERR
+write to ID, STATUS or BIST_FAIL                                PSLVERR
+CONTROL with both bits set                                      PSLVERR
+CONTROL with either bit set while a commit or a BIST is busy    PSLVERR
+shadow write while a commit is busy                             PSLVERR
+read of CONTROL                                                 zero, no error
+CONTROL written with zero                                       no effect, no error
+=============================================================== =========
+
+5 Resets
+========
+
+5.1 Synchronizers
+-----------------
+
+Both reset pins are asynchronous and enter through a three-flop
+synchronizer of their own clock. The port gates come from a register of
+that synchronizer, so a port closes and reopens on a clock edge. The
+timing in edges of the domain's clock after the pin changes is given
+below.
+
+================================= ============= =============
+Event                             After falling After rising
+================================= ============= =============
+ports close (ready and valid low) 3rd edge      -
+internal reset asserted           4th edge      -
+internal reset released           -             4th edge
+ports open                        -             5th edge
+================================= ============= =============
+
+The first edge that samples the new level of the pin counts as the 1st.
+The internal reset lasts exactly as many cycles as the pin was low.
+
+The minimum reset length is 4 cycles of the domain's clock for each pin.
+This covers the synchronizer, one cycle of the clock-gate enables forced
+open, and one cycle of reset at every gated register. A commit or BIST
+handshake across the domains recovers from either reset at any point, so
+it adds nothing to the minimum length.
+
+5.2 Core reset alone
+--------------------
+
+The core's ports close, every triangle and packet in flight is lost, the
+active configuration returns to its defaults and the position cache keeps
+its contents but no guarantee is given for slots written within the last
+two cycles. A commit or BIST request that is still pending from the APB
+side is carried out after the reset ends.
+
+5.3 APB reset alone
+-------------------
+
+PREADY is low while the APB domain is in reset. The request flags return
+to idle and the busy flags read busy until the handshake is idle. A commit
+that the core has already started is completed, and one that it has not
+seen is dropped, so a commit is taken whole or not at all. Traffic is not
+affected.

@@ -1,0 +1,225 @@
+===================================
+Ganzhou-CSU specification
+===================================
+
+1 Design
+========
+
+Ganzhou-CSU is the guard-band clip and triangle setup unit of one
+shader-core group of a mobile GPU. It takes clip-space vertices and index
+triangles from primitive assembly, classifies each triangle against the
+near, far and guard-band planes, clips the few that need it, restores API
+order, and turns every surviving triangle into a 768-bit setup packet for
+the rasterizer. It is built in ASAP7 for 1.2 GHz at the SS corner (0.63 V,
+100 C) and hardened flat as one level, ``csu``, with 22 SRAM macros. The
+number of setup pipes, ``PIPES`` in the RTL package, is the sizing
+parameter.
+
+The block's ports, registers and reset behaviour are specified in the
+Ganzhou-CSU interface document. Every arithmetic result, the classifier
+and clip rules, the fan and the packet format are fixed in the Ganzhou-CSU
+arithmetic and geometry document. The ordering protocol and the rules
+taken from its models are in the Ganzhou-CSU ordering document.
+
+2 Clocks and modes
+==================
+
+The block has two clocks, which are asynchronous to each other. Their
+targets are given below.
+
+========== ====== ========== ======================================
+SDC clock  Port   Period     Use
+========== ====== ========== ======================================
+core_clk   clk    833.33 ps  every unit of the data path and BIST
+apb_clk    pclk   5 ns       APB slave and the shadow registers
+========== ====== ========== ======================================
+
+Setup uncertainty is 25 ps and hold uncertainty 8 ps. On-chip variation
+is 5% early and late on cells and nets, and 10% on the macros, whose views
+are typical only. Timing is signed off at SS (0.63 V, 100 C) with maximum
+RC and at FF with minimum RC, in the two modes below.
+
+====== ================================================================
+Mode   Setting
+====== ================================================================
+func   both clocks at their targets, scan_en = 0, scan_mode = 0
+shift  both clocks at 10 ns, scan_en = 1, scan_mode = 1
+====== ================================================================
+
+3 Data flow
+===========
+
+3.1 Units
+---------
+
+Every triangle's vertices are read from the position cache once.
+Unclipped triangles go straight to the setup pipes, clipped ones go
+through the clip engine and are fanned, and API order is restored on
+finished packets at the output. The units are listed below in the order
+of the data flow.
+
+=================== ====================== =====================================================
+Unit                Module                 Function
+=================== ====================== =====================================================
+intake              csu_intake             input registers, admission, bank arbiter, fetch
+classifier          csu_classifier         outcodes, discard, trivial accept or reject
+clip engine         csu_clip_engine        Sutherland-Hodgman against six planes, 8 contexts
+reorder and fan     csu_reorder            descriptor ring, streaming fan, dispatch to pipes
+setup pipe          csu_setup_pipe         1/w, divide, viewport, snap, edges, cull, planes
+output queue        csu_output_queue       packet pool, in-order retirement, output register
+control             csu_apb_regs           APB slave, shadows, commit and BIST handshakes
+memory test         csu_mbist              March C- on every macro
+=================== ====================== =====================================================
+
+Each macro sits behind a ``csu_sram_*`` wrapper that also holds its BIST
+multiplexer. Clock gates sit behind ``csu_clock_gate``, reset
+synchronizers behind ``csu_reset_sync`` and single-bit synchronizers
+behind ``csu_sync``.
+
+3.2 Pipeline and latency
+------------------------
+
+An unclipped triangle that has no clipped triangle ahead of it when it is
+loaded into its input register must reach the rasterizer within 48
+cycles, counted from that edge to the edge on which the rasterizer accepts
+its packet with ``ras_ready`` held high. A clipped triangle is ahead when
+it was accepted earlier and not all of its packets have been accepted by
+the rasterizer. The fixed path is budgeted below.
+
+====================================================================== ======
+Stage                                                                  Cycles
+====================================================================== ======
+input register, bank arbitration, SRAM read, read-data register        3
+classifier outcodes and decision                                       3
+descriptor and dispatch                                                1
+setup pipe (1/w and divide 11, viewport and snap 4, third vertex 2,    35
+edges and cull 4, 1/area and planes 14)
+packet slot write or bypass, output register                           2
+total                                                                  44
+====================================================================== ======
+
+The four remaining cycles are shared by the admitted backlog and by the
+waits for a pipe, a cache bank and a packet bank. The intake admits a
+triangle only when the work already committed lets it leave within 48
+cycles. The admission rule is given in the ordering document.
+
+3.3 Throughput
+--------------
+
+Each setup pipe takes one vertex per cycle, so one triangle every three
+cycles, and never stalls. The dispatcher sends at most one triangle per
+cycle, fanned triangles first, to the lowest-numbered ready pipe, and only
+when it holds a free packet slot. With three pipes and the three vertices
+of each triangle in three different banks, one unclipped triangle is
+accepted every cycle, and with P pipes P triangles every three cycles.
+The throughput goal is judged per pipe and scaled to three pipes.
+
+The clip engine emits one clipped vertex every two cycles. Full load is a
+stream in which one triangle in sixteen needs clipping, so that the clip
+engine and every pipe stay busy.
+
+4 Memories
+==========
+
+The 22 macros are listed below.
+
+============== ==================== ===== ============================================================
+Use            Macro                Count Organization
+============== ==================== ===== ============================================================
+position cache fakeram_256x64       8     four banks of two, bank = slot[1:0], row = slot[9:2]
+clip store     fakeregfile_128x64   6     one 384-bit word per vertex, 8 contexts of 16 slots
+descriptors    fakeram7_128x64      2     bank = sequence[0], row = sequence[7:1]
+packet pool    fakeram7_64x256      6     two banks of three (768 bits), bank = slot[0], row = slot[6:1]
+============== ==================== ===== ============================================================
+
+A clip-store word holds x, y, z, w, b1 and b2 and the six plane distances
+of one vertex. The position cache, the descriptor ring and the packet pool
+are single-port. The clip store has one read and one write port, and its
+read port belongs to the clip loop alone.
+
+No macro is enabled in a cycle in which it has no access, so an idle block
+enables no macro.
+
+5 Clip loop
+===========
+
+The clip loop advances one edge of the polygon per cycle. A step reads
+the clip store, selects the sign of the current plane's distance from the
+read word, compares it with the previous vertex's sign and drives the next
+read address. This path runs from SRAM to SRAM and cannot be pipelined
+away. Its budget at SS is derived below.
+
+=============================================== ========
+Item                                            ps
+=============================================== ========
+period                                          833
+clock to output, 218 ps with a 10% derate       -240
+macro setup, 50 ps with a 10% derate            -55
+setup uncertainty                               -25
+left for the loop logic and wires               513
+=============================================== ========
+
+The loop logic is about eight gate levels. The intersection datapath
+(1/(dI - dO), six interpolations, the on-plane assignment and six
+distances) is pipelined and emits one vertex every two cycles. Contexts
+are interleaved to hide its latency.
+
+6 Clocking, resets and test
+===========================
+
+6.1 Clock gating
+----------------
+
+Each unit has one clock gate close to the root of the tree, an ASAP7 ICG
+cell whose test enable is held open by ``scan_en`` or ``scan_mode``. Its
+enable comes from a register next to the gate, loaded from the unit's own
+busy flag and from those of the units that feed it, so that the gate opens
+one cycle before the first edge the unit needs. Each setup-pipe stage and
+each clip datapath stage is also gated by its own valid bit through the
+same wrapper, because random arrivals at a third of the peak rate would
+otherwise keep every pipe's root gate open. The enables are forced on
+while the core reset is asserted.
+
+6.2 Macro clocks
+----------------
+
+The macros' clock pins are tapped about 40 ps ahead of the registers.
+That eases their 55 ps input hold and gives their read paths 40 ps more,
+at the cost of the write and address paths, which have over 600 ps. The
+six clip-store macros share one tap, so the clip loop sees no skew.
+
+6.3 Resets
+----------
+
+No flop has an asynchronous reset, so every flop is a scan flop. Each
+reset pin enters a three-flop synchronizer of its own domain. The ports
+close on the third edge after the pin falls, from a register of the
+synchronizer, and the internal reset follows one edge later. On release
+the internal reset ends first and the ports reopen one edge later. The
+minimum length is four cycles of the domain's clock. The outcome of each
+reset alone and of both together is specified in the interface document.
+
+6.4 Scan
+--------
+
+Full scan uses 16 chains, 15 on ``core_clk`` and one on ``apb_clk``, each
+inside one domain, and none ends on a synchronizer's first stage. Shift is
+timed at 100 MHz through the functional clock ports. The chains are
+stitched by location after the first global placement, and ``scan_en``
+gets its own buffer tree.
+
+7 Configuration, commit and BIST
+================================
+
+The guard band, viewport, cull mode and w floor are written into APB
+shadow registers and applied by a commit. The commit crosses into the core
+as a synchronized four-phase request. The core closes both input ports,
+drains every triangle already accepted until its packets have been sent,
+copies the shadows in one cycle and returns an acknowledge, so every
+triangle sees one configuration from end to end. The shadows are stable
+while a commit is busy, because writes to them are refused, so they cross
+as qualified data.
+
+A BIST start closes both input ports, drains everything including the
+output queue, and then runs March C- on every macro in parallel. The
+per-macro fail flags return as qualified data with the acknowledge.
