@@ -1,0 +1,2 @@
+../../../rtl/csu_reset_sync.sv
+tb_reset_sync.sv
