@@ -8,7 +8,7 @@ package csu_pkg;
   parameter int PIPES = 3;
 
   // Cycles from a dispatch to the packet write of that triangle
-  parameter int SETUP_LATENCY = 34;
+  parameter int SETUP_LATENCY = 32;
 
   // ---------------------------------------------------------------- formats
   localparam int VTX_W   = 128;              // x, y, z, w (FP32, x lowest)

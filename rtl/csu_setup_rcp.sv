@@ -1,0 +1,204 @@
+// ============================================================================
+// csu_setup_rcp.sv : FP32 reciprocal for one operand every three cycles
+// ============================================================================
+module csu_setup_rcp
+  import csu_fp_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      test_en,
+  input  logic [FP_RCP_LATENCY-1:0] stage_en,
+  input  logic [31:0]               a,
+  output logic [31:0]               result
+);
+
+  // The digit recurrence of csu_fp_rcp, with each of two stages used for
+  // three cycles in a row. stage_en[c] marks an operand that entered c cycles
+  // ago, and a new operand may enter only every third cycle.
+  localparam int STEPS  = 4;
+  localparam int DIGITS = 25;
+  localparam int PASSES = 3;
+
+  // ==========================================================================
+  // Digit stages
+  // ==========================================================================
+  for (genvar s = 0; s < 2; s++) begin : g_stage
+    logic              gclk;
+    logic              load;
+    logic [22:0]       fraction_in;
+    logic [26:0]       sum_in;
+    logic [26:0]       carry_in;
+    logic [DIGITS-1:0] plus_in;
+    logic [DIGITS-1:0] minus_in;
+    logic [8:0]        exponent_in;
+    logic              sign_in;
+    logic              zero_in;
+
+    logic [26:0]       sum_next;
+    logic [26:0]       carry_next;
+    logic [DIGITS-1:0] plus_next;
+    logic [DIGITS-1:0] minus_next;
+
+    logic [22:0]       fraction;
+    logic [26:0]       rem_sum;
+    logic [26:0]       rem_carry;
+    logic [DIGITS-1:0] digit_plus;
+    logic [DIGITS-1:0] digit_minus;
+    logic [8:0]        exponent;
+    logic              sign;
+    logic              operand_zero;
+
+    assign load = stage_en[PASSES * s];
+
+    csu_clock_gate u_gate (
+      .clk     (clk),
+      .en      (|stage_en[PASSES * s +: PASSES]),
+      .test_en (test_en),
+      .gclk    (gclk)
+    );
+
+    if (s == 0) begin : g_operand
+      // remainder 1 - d as ~d plus 1 + 2^-24
+      always_comb begin
+        if (load) begin
+          fraction_in = a[22:0];
+          sum_in      = ~{4'b0001, a[22:0]};
+          carry_in    = 27'h100_0001;
+          plus_in     = {{(DIGITS - 1){1'b0}}, 1'b1};
+          minus_in    = '0;
+          exponent_in = 9'd253 - {1'b0, a[30:23]};
+          sign_in     = a[31];
+          zero_in     = (a[30:23] == 8'd0);
+        end else begin
+          fraction_in = fraction;
+          sum_in      = rem_sum;
+          carry_in    = rem_carry;
+          plus_in     = digit_plus;
+          minus_in    = digit_minus;
+          exponent_in = exponent;
+          sign_in     = sign;
+          zero_in     = operand_zero;
+        end
+      end
+    end else begin : g_chain
+      always_comb begin
+        if (load) begin
+          fraction_in = g_stage[0].fraction;
+          sum_in      = g_stage[0].rem_sum;
+          carry_in    = g_stage[0].rem_carry;
+          plus_in     = g_stage[0].digit_plus;
+          minus_in    = g_stage[0].digit_minus;
+          exponent_in = g_stage[0].exponent;
+          sign_in     = g_stage[0].sign;
+          zero_in     = g_stage[0].operand_zero;
+        end else begin
+          fraction_in = fraction;
+          sum_in      = rem_sum;
+          carry_in    = rem_carry;
+          plus_in     = digit_plus;
+          minus_in    = digit_minus;
+          exponent_in = exponent;
+          sign_in     = sign;
+          zero_in     = operand_zero;
+        end
+      end
+    end
+
+    // digits enter at the bottom and move up
+    always_comb begin
+      logic [26:0] divisor;
+      logic [26:0] sum_shift;
+      logic [26:0] carry_shift;
+      logic [26:0] addend;
+      logic [3:0]  estimate;
+      logic        plus;
+      logic        minus;
+
+      divisor    = {4'b0001, fraction_in};
+      sum_next   = sum_in;
+      carry_next = carry_in;
+      plus_next  = plus_in;
+      minus_next = minus_in;
+
+      for (int i = 0; i < STEPS; i++) begin
+        sum_shift   = {sum_next[25:0], 1'b0};
+        carry_shift = {carry_next[25:0], 1'b0};
+        estimate    = sum_shift[26:23] + carry_shift[26:23];
+
+        // digit +1 from 0 up, 0 at -1/2, -1 below
+        plus  = ~estimate[3];
+        minus = estimate[3] & (estimate != 4'b1111);
+
+        if (plus) begin
+          addend = ~divisor;
+        end else if (minus) begin
+          addend = divisor;
+        end else begin
+          addend = '0;
+        end
+
+        sum_next   = sum_shift ^ carry_shift ^ addend;
+        carry_next = {(sum_shift[25:0] & carry_shift[25:0])
+                      | (sum_shift[25:0] & addend[25:0])
+                      | (carry_shift[25:0] & addend[25:0]), plus};
+        plus_next  = {plus_next[DIGITS-2:0], plus};
+        minus_next = {minus_next[DIGITS-2:0], minus};
+      end
+    end
+
+    always_ff @(posedge gclk) begin
+      fraction     <= fraction_in;
+      rem_sum      <= sum_next;
+      rem_carry    <= carry_next;
+      digit_plus   <= plus_next;
+      digit_minus  <= minus_next;
+      exponent     <= exponent_in;
+      sign         <= sign_in;
+      operand_zero <= zero_in;
+    end
+  end
+
+  // ==========================================================================
+  // Final stage: remainder sign, quotient, rounding
+  // ==========================================================================
+  logic        gclk_result;
+  logic        remainder_negative;
+  logic        round_up;
+  logic [23:0] quotient;
+  logic [22:0] fraction;
+  logic        exact;
+  logic [8:0]  result_exponent;
+  logic [31:0] packed_result;
+
+  csu_clock_gate u_gate_result (
+    .clk     (clk),
+    .en      (stage_en[2 * PASSES]),
+    .test_en (test_en),
+    .gclk    (gclk_result)
+  );
+
+  // 1/m has no finite binary expansion unless m = 1, so no tie is possible
+  // and the floor of the quotient decides the rounding.
+  always_comb begin
+    remainder_negative = $signed(27'(g_stage[1].rem_sum + g_stage[1].rem_carry)) < 0;
+    quotient           = 24'(g_stage[1].digit_plus - g_stage[1].digit_minus);
+    round_up           = quotient[0] & ~remainder_negative;
+    fraction           = quotient[23:1] + {22'd0, round_up};
+    exact              = (g_stage[1].fraction == 23'd0);
+    result_exponent    = g_stage[1].exponent + {8'd0, exact};
+
+    if (g_stage[1].operand_zero) begin
+      packed_result = 32'h7F7F_FFFF;
+    end else if ($signed(result_exponent) < 9'sd1) begin
+      packed_result = 32'd0;
+    end else if (exact) begin
+      packed_result = {g_stage[1].sign, result_exponent[7:0], 23'd0};
+    end else begin
+      packed_result = {g_stage[1].sign, result_exponent[7:0], fraction};
+    end
+  end
+
+  always_ff @(posedge gclk_result) begin
+    result <= packed_result;
+  end
+
+endmodule

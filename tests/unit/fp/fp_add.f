@@ -1,0 +1,5 @@
+../../../tb/cells/ICGx1_ASAP7_75t_L.v
+../../../rtl/csu_fp_pkg.sv
+../../../rtl/csu_clock_gate.sv
+../../../rtl/csu_fp_add.sv
+tb_fp_add.sv
