@@ -19,6 +19,7 @@ module csu_clip_datapath
   input  logic [3:0]   job_inside_slot,
   input  logic [3:0]   job_outside_slot,
   input  logic [3:0]   job_destination,
+  input  logic         job_final,
   input  logic [31:0]  job_inside_distance,
   input  logic [31:0]  job_outside_distance,
 
@@ -38,6 +39,7 @@ module csu_clip_datapath
   output logic [383:0] write_data,
   output logic [2:0]   write_context,
   output logic [5:0]   write_outside,
+  output logic         write_final,
 
   output logic         busy
 );
@@ -98,12 +100,14 @@ module csu_clip_datapath
     logic [3:0] inside_slot;
     logic [3:0] outside_slot;
     logic [3:0] destination;
+    logic       final_pass;
   } job_t;
 
   typedef struct packed {
     logic [2:0] context_id;
     logic [2:0] plane;
     logic [3:0] destination;
+    logic       final_pass;
     logic       input_vertex;
     logic [1:0] index;
   } vertex_t;
@@ -123,7 +127,8 @@ module csu_clip_datapath
 
     if (k == 0) begin : g_first
       always_ff @(posedge job_gclk[k]) begin
-        record <= '{job_context, job_plane, job_inside_slot, job_outside_slot, job_destination};
+        record <= '{job_context, job_plane, job_inside_slot, job_outside_slot, job_destination,
+                    job_final};
       end
     end else begin : g_next
       always_ff @(posedge job_gclk[k]) begin
@@ -458,9 +463,10 @@ module csu_clip_datapath
 
   always_ff @(posedge gclk_position_1) begin
     position_1 <= inject ? inject_vertex : lerp_position;
-    vertex_19  <= inject ? '{inject_context, NONE, {2'b00, inject_index}, 1'b1, inject_index}
+    vertex_19  <= inject ? '{inject_context, NONE, {2'b00, inject_index}, 1'b0, 1'b1, inject_index}
                          : '{g_job_record[9].record.context_id, plane_19,
-                             g_job_record[9].record.destination, 1'b0, 2'b00};
+                             g_job_record[9].record.destination,
+                             g_job_record[9].record.final_pass, 1'b0, 2'b00};
   end
 
   always_ff @(posedge gclk_weights_1) begin
@@ -565,6 +571,7 @@ module csu_clip_datapath
   assign write_valid   = back_at[25];
   assign write_address = {vertex_23.context_id, vertex_23.destination};
   assign write_context = vertex_23.context_id;
+  assign write_final   = vertex_23.final_pass;
   assign write_data    = {distance_45, distance_23, distance_1, distance_0, weights_3, position_3};
   assign write_outside = {distance_45[63], distance_45[31], distance_23[63], distance_23[31],
                           distance_1[31], distance_0[31]};

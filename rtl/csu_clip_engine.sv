@@ -39,6 +39,8 @@ module csu_clip_engine
   localparam int MAX_VERTEX = 9;
   localparam int QUEUE      = 8;
   localparam int QUEUE_W    = $clog2(QUEUE);
+  localparam int BUFFER     = 16;
+  localparam int BUFFER_W   = $clog2(BUFFER);
 
   localparam logic [2:0] NO_PLANE = 3'd7;
 
@@ -49,7 +51,7 @@ module csu_clip_engine
     READY,
     WALK,
     SETTLE,
-    OUT
+    DONE
   } state_t;
 
   // A polygon is a list of store slots, four bits an entry, P0 lowest.
@@ -57,15 +59,15 @@ module csu_clip_engine
     state_t                  state;
     logic [2:0]              plane;
     logic                    final_pass;
-    logic                    queued;
-    logic                    none;
+    logic                    checked;
+    logic                    finished;
     logic [3:0]              count;
     logic [4*MAX_VERTEX-1:0] list;
     logic [5:0]              mask;
     logic [3:0]              pending;
   } context_t;
 
-  // Walk view of one vertex: slot, outside flags and distance to the plane
+  // walk view of one vertex
   typedef struct packed {
     logic [3:0]  slot;
     logic [5:0]  outside;
@@ -78,17 +80,10 @@ module csu_clip_engine
     logic [3:0]  inside_slot;
     logic [3:0]  outside_slot;
     logic [3:0]  destination;
+    logic        final_pass;
     logic [31:0] inside_distance;
     logic [31:0] outside_distance;
   } job_t;
-
-  typedef struct packed {
-    logic [CVTX_W-1:0] vertex;
-    logic              last;
-    logic              none;
-    logic [TAG_W-1:0]  tag;
-    logic [SEQ_W-1:0]  seq;
-  } beat_t;
 
   function automatic logic [5:0] planes_after(input logic [2:0] plane);
     return (plane == NO_PLANE) ? 6'h3F : 6'(6'h3F << (plane + 3'd1));
@@ -160,6 +155,7 @@ module csu_clip_engine
   logic [383:0]       write_data;
   logic [2:0]         write_context;
   logic [5:0]         write_outside;
+  logic               write_final;
   logic               datapath_busy;
 
   logic               input_valid;
@@ -197,6 +193,7 @@ module csu_clip_engine
     .job_inside_slot      (queue[queue_read].inside_slot),
     .job_outside_slot     (queue[queue_read].outside_slot),
     .job_destination      (queue[queue_read].destination),
+    .job_final            (queue[queue_read].final_pass),
     .job_inside_distance  (queue[queue_read].inside_distance),
     .job_outside_distance (queue[queue_read].outside_distance),
     .inject               (inject),
@@ -212,10 +209,12 @@ module csu_clip_engine
     .write_data           (write_data),
     .write_context        (write_context),
     .write_outside        (write_outside),
+    .write_final          (write_final),
     .busy                 (datapath_busy)
   );
 
-  assign cs_wen   = write_valid;
+  // final-pass intersections go to the output buffer, not the store
+  assign cs_wen   = write_valid & ~write_final;
   assign cs_waddr = write_address;
   assign cs_wdata = write_data;
 
@@ -302,7 +301,6 @@ module csu_clip_engine
       input_index <= input_index + 2'd1;
     end
   end
-
   // ==========================================================================
   // Walker: issue
   // ==========================================================================
@@ -318,21 +316,30 @@ module csu_clip_engine
   logic [4*MAX_VERTEX-1:0] walk_list;
   logic [3:0]              walk_index;
   logic [15:0]             walk_occupied;
+  logic                    walk_emit;
+  logic                    walk_dry;
   logic                    walk_room;
+  logic                    buffer_room;
   logic                    walk_request;
   logic                    walk_read;
   logic                    walk_closing;
   logic                    walk_step;
-  logic                    drain_read;
   logic [15:0]             list_slots;
   logic [3:0]              walk_slot;
+  logic [BUFFER_W:0]       buffer_count;
+  logic [BUFFER_W:0]       buffer_count_next;
+  logic                    step_read_valid;
+  logic                    step_evaluate_valid;
 
+  // round robin from the context after the last one walked
   always_comb begin
-    ready_context = '0;
-    for (int c = CONTEXTS - 1; c >= 0; c--) begin
+    for (int c = 0; c < CONTEXTS; c++) begin
       context_ready[c] = (contexts[c].state == READY);
-      if (context_ready[c]) begin
-        ready_context = 3'(c);
+    end
+    ready_context = '0;
+    for (int k = CONTEXTS - 1; k >= 0; k--) begin
+      if (context_ready[walk_context + 3'd1 + 3'(k)]) begin
+        ready_context = walk_context + 3'd1 + 3'(k);
       end
     end
   end
@@ -346,33 +353,42 @@ module csu_clip_engine
     end
   end
 
-  // Every step may add one job, and two steps are in flight.
-  assign walk_room    = (queue_count <= 4'(QUEUE - 3));
-  assign walk_select  = ~walk_active & (|context_ready);
-  assign walk_request = walk_active & (walk_index < walk_count) & walk_room;
-  assign walk_read    = walk_request & ~datapath_read & ~drain_read;
-  assign walk_closing = walk_active & (walk_index == walk_count) & walk_room;
-  assign walk_step    = walk_read | walk_closing;
-  assign walk_slot    = list_entry(walk_list, walk_index);
+  // Every step may add one job and two buffer entries, and two steps are
+  // in flight. The buffer check is registered a cycle early to keep it off
+  // the read enable of the store.
+  assign walk_room      = (queue_count <= 4'(QUEUE - 3)) & buffer_room;
+  assign walk_select    = ~walk_active & (|context_ready);
+  assign walk_request   = walk_active & (walk_index < walk_count) & walk_room;
+  assign walk_read      = walk_request & ~datapath_read;
+  assign walk_closing   = walk_active & (walk_index == walk_count) & walk_room;
+  assign walk_step      = walk_read | walk_closing;
+  assign walk_slot      = list_entry(walk_list, walk_index);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      walk_active <= 1'b0;
+      walk_active  <= 1'b0;
+      walk_context <= 3'(CONTEXTS - 1);
     end else if (walk_select) begin
-      walk_active <= 1'b1;
+      walk_active  <= 1'b1;
+      walk_context <= ready_context;
     end else if (walk_closing) begin
       walk_active <= 1'b0;
     end
   end
 
+  // A final pass that enters with seven or more vertices may end in a
+  // discard, so it is walked once without output to count first.
   always_ff @(posedge clk) begin
     if (walk_select) begin
-      walk_context  <= ready_context;
       walk_plane    <= contexts[ready_context].plane;
       walk_count    <= contexts[ready_context].count;
       walk_list     <= contexts[ready_context].list;
       walk_occupied <= list_slots;
       walk_index    <= '0;
+      walk_dry      <= contexts[ready_context].final_pass & ~contexts[ready_context].checked
+                     & (contexts[ready_context].count >= 4'd7)
+                     & (contexts[ready_context].plane != NO_PLANE);
+      walk_emit     <= contexts[ready_context].final_pass;
     end else if (walk_step) begin
       walk_index <= walk_index + 4'd1;
     end
@@ -386,15 +402,16 @@ module csu_clip_engine
     logic [2:0] plane;
     logic       first;
     logic       closing;
+    logic       emit;
+    logic       dry;
   } step_t;
 
-  logic       step_read_valid;
-  logic       step_evaluate_valid;
-  step_t      step_read;
-  step_t      step_evaluate;
-  logic [3:0] step_read_slot;
-  corner_t    read_corner;
-  logic       corner_gclk;
+  step_t             step_read;
+  step_t             step_evaluate;
+  logic [3:0]        step_read_slot;
+  corner_t           read_corner;
+  logic [CVTX_W-1:0] read_vertex;
+  logic              corner_gclk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -407,7 +424,8 @@ module csu_clip_engine
   end
 
   always_ff @(posedge clk) begin
-    step_read      <= '{walk_context, walk_plane, (walk_index == 4'd0), walk_closing};
+    step_read      <= '{walk_context, walk_plane, (walk_index == 4'd0), walk_closing,
+                       walk_emit & ~walk_dry, walk_dry};
     step_read_slot <= walk_slot;
     step_evaluate  <= step_read;
   end
@@ -425,6 +443,7 @@ module csu_clip_engine
     read_corner.outside  <= {cs_rdata[383], cs_rdata[351], cs_rdata[319],
                              cs_rdata[287], cs_rdata[255], cs_rdata[223]};
     read_corner.distance <= plane_distance(cs_rdata, step_read.plane);
+    read_vertex          <= cs_rdata[CVTX_W-1:0];
   end
 
   corner_t                 corner_a;
@@ -445,7 +464,18 @@ module csu_clip_engine
   logic [4*MAX_VERTEX-1:0] list_next;
   logic [3:0]              count_next;
   logic                    discard_next;
+  logic                    result_none;
   logic [5:0]              walk_mask;
+
+  logic [BUFFER_W-1:0]     buffer_write;
+  logic                    allocate_kept;
+  logic                    allocate_cross;
+  logic                    allocate_none;
+  logic                    mark_last;
+  logic                    mark_previous;
+  logic [BUFFER_W-1:0]     kept_index;
+  logic [BUFFER_W-1:0]     cross_index;
+  logic [BUFFER_W-1:0]     buffer_write_next;
 
   always_comb begin
     corner_b  = step_evaluate.closing ? corner_first : read_corner;
@@ -478,16 +508,30 @@ module csu_clip_engine
         end
         if (crossing) begin
           list_next  = list_write(list_next, emit_count + {3'd0, keep_a}, new_slot);
-          queue_push = 1'b1;
+          queue_push = ~step_evaluate.dry;
         end
         count_next = total;
       end
     end
+    result_none = discard_next | (count_next < 4'd3);
+
+    // Output order is the emission order: each vertex is queued as it is
+    // read, after the intersection of the edge that ends at it.
+    allocate_cross    = live & step_evaluate.emit & crossing;
+    allocate_kept     = step_evaluate_valid & step_evaluate.emit & ~step_evaluate.closing & ~b_outside;
+    allocate_none     = step_evaluate_valid & step_evaluate.closing & result_none;
+    cross_index       = buffer_write;
+    kept_index        = buffer_write + BUFFER_W'(allocate_cross);
+    buffer_write_next = buffer_write + BUFFER_W'(allocate_cross) + BUFFER_W'(allocate_kept)
+                      + BUFFER_W'(allocate_none);
+    mark_last         = step_evaluate_valid & step_evaluate.closing & step_evaluate.emit & ~result_none;
+    mark_previous     = mark_last & ~allocate_cross;
 
     // the intersection always runs from the inside vertex to the outside one
     queue_entry.context_id       = step_evaluate.context_id;
     queue_entry.plane            = step_evaluate.plane;
-    queue_entry.destination      = new_slot;
+    queue_entry.destination      = step_evaluate.emit ? cross_index : new_slot;
+    queue_entry.final_pass       = step_evaluate.emit;
     queue_entry.inside_slot      = a_outside ? corner_b.slot : corner_a.slot;
     queue_entry.outside_slot     = a_outside ? corner_a.slot : corner_b.slot;
     queue_entry.inside_distance  = a_outside ? corner_b.distance : corner_a.distance;
@@ -507,7 +551,7 @@ module csu_clip_engine
         emit_list     <= list_next;
         emit_count    <= count_next;
         emit_discard  <= discard_next;
-        if (queue_push) begin
+        if (queue_push && !step_evaluate.emit) begin
           emit_occupied[new_slot] <= 1'b1;
         end
       end
@@ -515,166 +559,156 @@ module csu_clip_engine
   end
 
   // ==========================================================================
-  // Drain and output queue
+  // Output buffer
   // ==========================================================================
-  logic                    drain_active;
-  logic [2:0]              drain_context;
-  logic [3:0]              drain_count;
-  logic [4*MAX_VERTEX-1:0] drain_list;
-  logic [3:0]              drain_index;
-  logic                    drain_none;
-  logic [TAG_W-1:0]        drain_tag;
-  logic [SEQ_W-1:0]        drain_seq;
-  logic                    drain_start;
-  logic                    drain_request;
-  logic                    drain_landing;
-  logic                    drain_landing_last;
-  logic                    drain_marker;
-  logic                    drain_finish;
-  logic                    credit;
-  logic [3:0]              drain_slot;
+  // Entries are taken in emission order. Kept vertices are written from the
+  // walk read, intersections when the datapath delivers them. The head may
+  // leave once it is known to be last or has a successor.
+  logic [CVTX_W-1:0]   buffer_vertex [BUFFER];
+  logic [BUFFER-1:0]   buffer_filled;
+  logic [BUFFER-1:0]   buffer_last;
+  logic [BUFFER-1:0]   buffer_none;
+  logic [2:0]          buffer_context [BUFFER];
+  logic [BUFFER_W-1:0] buffer_read;
+  logic                buffer_pop;
+  logic                land;
+  logic [BUFFER_W-1:0] land_index;
+  logic [BUFFER_W-1:0] last_index;
 
-  logic [2:0]              order [CONTEXTS];
-  logic [2:0]              order_read;
-  logic [2:0]              order_write;
-  logic [3:0]              order_count;
-  logic                    order_push;
-  logic [2:0]              order_context;
+  logic                out_valid;
+  logic                out_load;
+  logic [CVTX_W-1:0]   out_vertex;
+  logic                out_last;
+  logic                out_none;
+  logic [TAG_W-1:0]    out_tag;
+  logic [SEQ_W-1:0]    out_seq;
+  logic                out_gclk;
 
-  beat_t                   beat_first;
-  beat_t                   beat_second;
-  logic [1:0]              beat_count;
-  logic                    beat_push;
-  logic                    beat_pop;
-  beat_t                   beat_new;
+  assign land       = write_valid & write_final;
+  assign land_index = BUFFER_W'(write_address[3:0]);
+  assign last_index = buffer_write - BUFFER_W'(1);
+  assign buffer_pop = (buffer_count != '0) & buffer_filled[buffer_read]
+                    & (buffer_last[buffer_read] | (buffer_count > (BUFFER_W+1)'(1)))
+                    & (~out_valid | clip_out_ready);
+  assign out_load   = buffer_pop;
 
-  // A read is issued only when its beat will find room in the output queue.
-  assign credit        = ({1'b0, beat_count} + {2'b00, drain_landing}) < 3'd2;
-  assign drain_start   = ~drain_active & (order_count != 4'd0)
-                       & (contexts[order[order_read]].state == OUT);
-  assign drain_request = drain_active & ~drain_none & (drain_index < drain_count) & credit;
-  assign drain_read    = drain_request & ~datapath_read;
-  assign drain_slot    = list_entry(drain_list, drain_index);
-  assign drain_marker  = drain_active & drain_none & ~drain_landing & credit;
-  assign drain_finish  = drain_marker | (drain_landing & drain_landing_last);
+  for (genvar e = 0; e < BUFFER; e++) begin : g_buffer
+    logic kept_here;
+    logic land_here;
+    logic entry_gclk;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      drain_active  <= 1'b0;
-      drain_landing <= 1'b0;
-    end else begin
-      if (drain_start) begin
-        drain_active <= 1'b1;
-      end else if (drain_finish) begin
-        drain_active <= 1'b0;
+    assign kept_here = allocate_kept & (kept_index == BUFFER_W'(e));
+    assign land_here = land & (land_index == BUFFER_W'(e));
+
+    csu_clock_gate u_gate (
+      .clk     (clk),
+      .en      (kept_here | land_here),
+      .test_en (test_en),
+      .gclk    (entry_gclk)
+    );
+
+    always_ff @(posedge entry_gclk) begin
+      buffer_vertex[e] <= kept_here ? read_vertex : write_data[CVTX_W-1:0];
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        buffer_filled[e] <= 1'b0;
+      end else if (allocate_cross && cross_index == BUFFER_W'(e)) begin
+        buffer_filled[e]  <= 1'b0;
+        buffer_last[e]    <= mark_last;
+        buffer_none[e]    <= 1'b0;
+        buffer_context[e] <= step_evaluate.context_id;
+      end else if ((kept_here || allocate_none) && kept_index == BUFFER_W'(e)) begin
+        buffer_filled[e]  <= 1'b1;
+        buffer_last[e]    <= allocate_none;
+        buffer_none[e]    <= allocate_none;
+        buffer_context[e] <= step_evaluate.context_id;
+      end else begin
+        if (land_here) begin
+          buffer_filled[e] <= 1'b1;
+        end
+        if (mark_previous && last_index == BUFFER_W'(e)) begin
+          buffer_last[e] <= 1'b1;
+        end
       end
-      drain_landing <= drain_read;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (drain_start) begin
-      drain_context <= order[order_read];
-      drain_count   <= contexts[order[order_read]].count;
-      drain_list    <= contexts[order[order_read]].list;
-      drain_none    <= contexts[order[order_read]].none;
-      drain_tag     <= context_tag[order[order_read]];
-      drain_seq     <= context_seq[order[order_read]];
-      drain_index   <= '0;
-    end else if (drain_read) begin
-      drain_index <= drain_index + 4'd1;
-    end
-    drain_landing_last <= (drain_index == drain_count - 4'd1);
-  end
-
-  // output queue of two beats, the first one driving the port
-  assign beat_push       = drain_landing | drain_marker;
-  assign beat_pop        = (beat_count != 2'd0) & clip_out_ready;
-  assign beat_new.vertex = drain_marker ? '0 : cs_rdata[CVTX_W-1:0];
-  assign beat_new.last   = drain_marker | drain_landing_last;
-  assign beat_new.none   = drain_marker;
-  assign beat_new.tag    = drain_tag;
-  assign beat_new.seq    = drain_seq;
-
-  logic [1:0] beat_gclk;
-  logic       load_first;
-  logic       load_second;
-
-  assign load_first  = beat_push & ((beat_count == 2'd0) | ((beat_count == 2'd1) & beat_pop))
-                     | ((beat_count == 2'd2) & beat_pop);
-  assign load_second = beat_push & (((beat_count == 2'd1) & ~beat_pop) | (beat_count == 2'd2));
-
-  csu_clock_gate u_beat_gate_0 (.clk(clk), .en(load_first),  .test_en(test_en), .gclk(beat_gclk[0]));
-  csu_clock_gate u_beat_gate_1 (.clk(clk), .en(load_second), .test_en(test_en), .gclk(beat_gclk[1]));
-
-  always_ff @(posedge beat_gclk[0]) begin
-    beat_first <= (beat_count == 2'd2) ? beat_second : beat_new;
-  end
-
-  always_ff @(posedge beat_gclk[1]) begin
-    beat_second <= beat_new;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      beat_count <= '0;
-    end else begin
-      beat_count <= beat_count + {1'b0, beat_push} - {1'b0, beat_pop};
-    end
-  end
-
-  assign clip_out_valid = (beat_count != 2'd0);
-  assign clip_out_vtx   = beat_first.vertex;
-  assign clip_out_last  = beat_first.last;
-  assign clip_out_none  = beat_first.none;
-  assign clip_out_tag   = beat_first.tag;
-  assign clip_out_seq   = beat_first.seq;
-
-  // order in which polygons leave
-  always_ff @(posedge clk) begin
-    if (order_push) begin
-      order[order_write] <= order_context;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      order_read  <= '0;
-      order_write <= '0;
-      order_count <= '0;
+      buffer_write <= '0;
+      buffer_read  <= '0;
+      buffer_count <= '0;
     end else begin
-      if (order_push) begin
-        order_write <= order_write + 3'd1;
+      buffer_write <= buffer_write_next;
+      if (buffer_pop) begin
+        buffer_read <= buffer_read + BUFFER_W'(1);
       end
-      if (drain_start) begin
-        order_read <= order_read + 3'd1;
-      end
-      order_count <= order_count + {3'd0, order_push} - {3'd0, drain_start};
+      buffer_count <= buffer_count_next;
     end
   end
+
+  assign buffer_count_next = buffer_count + (BUFFER_W+1)'(allocate_cross) + (BUFFER_W+1)'(allocate_kept)
+                           + (BUFFER_W+1)'(allocate_none) - (BUFFER_W+1)'(buffer_pop);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      buffer_room <= 1'b0;
+    end else begin
+      buffer_room <= (buffer_count_next + (BUFFER_W+1)'({walk_step, 1'b0})
+                      + (BUFFER_W+1)'({step_read_valid, 1'b0}))
+                   <= (BUFFER_W+1)'(BUFFER - 2);
+    end
+  end
+
+  // output register
+  csu_clock_gate u_out_gate (
+    .clk     (clk),
+    .en      (out_load),
+    .test_en (test_en),
+    .gclk    (out_gclk)
+  );
+
+  always_ff @(posedge out_gclk) begin
+    out_vertex <= buffer_none[buffer_read] ? '0 : buffer_vertex[buffer_read];
+    out_last   <= buffer_last[buffer_read];
+    out_none   <= buffer_none[buffer_read];
+    out_tag    <= context_tag[buffer_context[buffer_read]];
+    out_seq    <= context_seq[buffer_context[buffer_read]];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+    end else if (out_load) begin
+      out_valid <= 1'b1;
+    end else if (clip_out_ready) begin
+      out_valid <= 1'b0;
+    end
+  end
+
+  assign clip_out_valid = out_valid;
+  assign clip_out_vtx   = out_vertex;
+  assign clip_out_last  = out_last;
+  assign clip_out_none  = out_none;
+  assign clip_out_tag   = out_tag;
+  assign clip_out_seq   = out_seq;
 
   // ==========================================================================
   // Store read port
   // ==========================================================================
   // The datapath's reads are fixed by its schedule and always win.
-  assign cs_ren = datapath_read | drain_read | walk_read;
-
-  always_comb begin
-    if (datapath_read) begin
-      cs_raddr = datapath_read_address;
-    end else if (drain_read) begin
-      cs_raddr = {drain_context, drain_slot};
-    end else begin
-      cs_raddr = {walk_context, walk_slot};
-    end
-  end
+  assign cs_ren   = datapath_read | walk_read;
+  assign cs_raddr = datapath_read ? datapath_read_address : {walk_context, walk_slot};
 
   // ==========================================================================
   // Planner
   // ==========================================================================
+  // A polygon that needs no further plane is walked once more against no
+  // plane, which keeps every vertex and streams it out.
   logic [CONTEXTS-1:0] context_plan;
   logic [2:0]          plan_context;
-  logic                plan_valid;
   logic [5:0]          plan_planes;
   logic [2:0]          plan_plane;
   logic                plan_final;
@@ -687,16 +721,9 @@ module csu_clip_engine
         plan_context = 3'(c);
       end
     end
-    plan_valid  = |context_plan;
     plan_planes = contexts[plan_context].mask & planes_after(contexts[plan_context].plane);
-    plan_plane  = lowest_plane(plan_planes);
+    plan_plane  = (plan_planes == 6'd0) ? NO_PLANE : lowest_plane(plan_planes);
     plan_final  = (plan_planes & planes_after(plan_plane)) == 6'd0;
-
-    // A polygon is queued for output when its final pass is planned, or when
-    // it turns out empty or needs no further pass.
-    order_context = plan_context;
-    order_push    = plan_valid & ~contexts[plan_context].queued
-                  & (contexts[plan_context].none | plan_final | (plan_planes == 6'd0));
   end
 
   // ==========================================================================
@@ -705,12 +732,15 @@ module csu_clip_engine
   logic [CONTEXTS-1:0] context_written;
   logic [CONTEXTS-1:0] context_pushed;
   logic [CONTEXTS-1:0] context_kept;
+  logic [CONTEXTS-1:0] context_sent;
 
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
       context_written[c] = write_valid & (write_context == 3'(c));
       context_pushed[c]  = queue_push & (step_evaluate.context_id == 3'(c));
       context_kept[c]    = live & (step_evaluate.context_id == 3'(c));
+      context_sent[c]    = out_load & buffer_last[buffer_read]
+                         & (buffer_context[buffer_read] == 3'(c));
     end
   end
 
@@ -736,8 +766,8 @@ module csu_clip_engine
               contexts[c].state      <= LOAD;
               contexts[c].plane      <= NO_PLANE;
               contexts[c].final_pass <= 1'b0;
-              contexts[c].queued     <= 1'b0;
-              contexts[c].none       <= 1'b0;
+              contexts[c].checked    <= 1'b0;
+              contexts[c].finished   <= 1'b0;
               contexts[c].count      <= 4'd3;
               contexts[c].list       <= {24'd0, 4'd2, 4'd1, 4'd0};
               contexts[c].mask       <= '0;
@@ -751,15 +781,10 @@ module csu_clip_engine
           end
           PLAN: begin
             if (plan_context == 3'(c)) begin
-              if (contexts[c].none || contexts[c].final_pass || plan_planes == 6'd0) begin
-                contexts[c].state <= OUT;
-              end else begin
-                contexts[c].state      <= READY;
-                contexts[c].plane      <= plan_plane;
-                contexts[c].final_pass <= plan_final;
-                contexts[c].queued     <= plan_final;
-                contexts[c].mask       <= '0;
-              end
+              contexts[c].state      <= READY;
+              contexts[c].plane      <= plan_plane;
+              contexts[c].final_pass <= plan_final;
+              contexts[c].mask       <= '0;
             end
           end
           READY: begin
@@ -769,14 +794,24 @@ module csu_clip_engine
           end
           WALK: begin
             if (step_evaluate_valid && step_evaluate.closing && step_evaluate.context_id == 3'(c)) begin
-              contexts[c].state <= SETTLE;
-              contexts[c].list  <= list_next;
-              contexts[c].count <= count_next;
-              contexts[c].none  <= discard_next | (count_next < 4'd3);
+              if (result_none || step_evaluate.emit) begin
+                contexts[c].state <= DONE;
+              end else if (step_evaluate.dry) begin
+                contexts[c].state   <= READY;
+                contexts[c].checked <= 1'b1;
+              end else begin
+                contexts[c].state <= SETTLE;
+                contexts[c].list  <= list_next;
+                contexts[c].count <= count_next;
+              end
             end
           end
-          OUT: begin
-            if (drain_finish && drain_context == 3'(c)) begin
+          DONE: begin
+            // held until the datapath has read its endpoints and the last beat has gone
+            if (context_sent[c]) begin
+              contexts[c].finished <= 1'b1;
+            end
+            if (contexts[c].finished && contexts[c].pending == 4'd0) begin
               contexts[c].state <= FREE;
             end
           end
@@ -795,7 +830,7 @@ module csu_clip_engine
     end
   end
 
-  assign busy = clip_in_valid | input_valid | datapath_busy | drain_active
-              | (beat_count != 2'd0) | ~(&context_free);
+  assign busy = clip_in_valid | input_valid | datapath_busy | (buffer_count != '0)
+              | out_valid | ~(&context_free);
 
 endmodule
