@@ -5,7 +5,7 @@ package csu_pkg;
 
   // ---------------------------------------------------------------- sizing
   // Number of setup pipes, the block's sizing parameter (1 to 4)
-  parameter int PIPES = 3;
+  parameter int PIPES = 1;
 
   // Cycles from a dispatch to the packet write of that triangle
   parameter int SETUP_LATENCY = 32;
