@@ -83,8 +83,11 @@ An unclipped triangle that has no clipped triangle ahead of it when it is
 loaded into its input register must reach the rasterizer within 48
 cycles, counted from that edge to the edge on which the rasterizer accepts
 its packet with ``ras_ready`` held high. A clipped triangle is ahead when
-it was accepted earlier and not all of its packets have been accepted by
-the rasterizer. The fixed path is budgeted below.
+it was accepted earlier and its last packet is accepted by the rasterizer
+at or after the edge that loads the triangle. When the clipped triangle
+sends no packet, the first packet of a later triangle takes its place.
+The fixed path is budgeted below as planned. The RTL's own path is given
+in the Ganzhou-CSU ordering units document, section 1.
 
 ====================================================================== ======
 Stage                                                                  Cycles
@@ -101,7 +104,8 @@ total                                                                  44
 The four remaining cycles are shared by the admitted backlog and by the
 waits for a pipe, a cache bank and a packet bank. The intake admits a
 triangle only when the work already committed lets it leave within 48
-cycles. The admission rule is given in the ordering document.
+cycles. The admission rule is given in the Ganzhou-CSU ordering units
+document, section 2.
 
 3.3 Throughput
 --------------
