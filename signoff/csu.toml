@@ -57,3 +57,26 @@ scheme = "reset"
 from   = ["rst_n", "presetn"]
 modes  = ["func"]
 reason = "both reset pins are asynchronous and enter through their own three-flop synchronizer"
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the specification's functional ones
+# ----------------------------------------------------------------------------
+# Stitched chains reach flops in the functional mode too
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+# Shift runs at 10 ns, and every port gets 30% of it
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# Neighbours drive and load every port alike
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 4

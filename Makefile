@@ -1,0 +1,179 @@
+# ============================================================================
+# Makefile : csu synthesis, layout, checks and hand-off
+# ============================================================================
+
+SHELL     := /bin/bash
+NUM_CORES ?= 4
+export FLOW_HOME ?= /opt/orfs/flow
+
+include tools/tools.mk
+
+BUILD   := build/flow
+RESULTS := $(BUILD)/results/asap7/csu/base
+REPORTS := $(BUILD)/reports/asap7/csu/base
+STAMPS  := $(BUILD)/stamps
+
+SYNTH_SDC   := $(CURDIR)/constraints/csu_func.sdc
+FILE_LIST   ?= $(BUILD)/synth/files.f
+
+PLACED_DEF  := $(BUILD)/placed.def
+SIGNOFF     := signoff run signoff/csu.toml
+
+# The stock flow, with the synthesized netlist taken as given: without -o it
+# would run its own synthesis again
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+         DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
+         NUM_CORES=$(NUM_CORES) $(LAYOUT_FLOW_VARS) \
+         DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*' \
+         -o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
+
+.PHONY: all synth floorplan place cts route gds model test ci function signoff picture early equivalence place-report \
+        floorplan-check floorplan-check-fixture clean FORCE
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Stage stamps
+# ----------------------------------------------------------------------------
+# A stamp holds the hash of a stage's own inputs and changes only with them,
+# so a stage reruns, with all after it, when one of its files changes
+STAGE_INPUTS_synth     = $(FILE_LIST) $(shell cat $(FILE_LIST)) tools/synth.tcl constraints/csu_func.sdc
+STAGE_INPUTS_floorplan = flow/config.mk flow/pins.tcl flow/floorplan.tcl flow/scan_swap.tcl \
+                         flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl tools/tools.mk
+STAGE_INPUTS_place     = flow/scan_stitch.tcl
+STAGE_INPUTS_cts       = flow/cts.tcl flow/post_cts.tcl
+STAGE_INPUTS_route     = flow/final.tcl
+
+$(STAMPS)/synth.sum: $(FILE_LIST)
+
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(STAMPS)
+	@cat $(STAGE_INPUTS_$*) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+$(BUILD)/synth/files.f: design.json
+	@mkdir -p $(@D)
+	python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" > $@
+
+$(BUILD)/synth/csu.v: $(STAMPS)/synth.sum
+	@mkdir -p $(@D)
+	$(call run_synthesis,$(FILE_LIST),$(BUILD)/synth)
+	@cat $(BUILD)/synth/vt_mix.txt
+
+$(RESULTS)/1_2_yosys.v: $(BUILD)/synth/csu.v
+	@mkdir -p $(@D)
+	cp $< $@
+	cp $(SYNTH_SDC) $(RESULTS)/1_2_yosys.sdc
+
+synth: $(RESULTS)/1_2_yosys.v
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_2_yosys.v $(STAMPS)/floorplan.sum
+	rm -f $(RESULTS)/1_synth.* $(RESULTS)/[2-6]_*
+	$(FLOW) floorplan
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sum
+	rm -f $(RESULTS)/[3-6]_*
+	$(FLOW) place
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sum
+	rm -f $(RESULTS)/[4-6]_*
+	$(FLOW) cts
+
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sum
+	rm -f $(RESULTS)/[5-6]_*
+	$(FLOW) route
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+	$(FLOW) finish
+	$(call run_layout_script,flow/write_def.tcl,DESIGN_DB=$(RESULTS)/6_final.odb DEF_FILE=$(RESULTS)/6_final.def)
+
+floorplan: $(RESULTS)/2_floorplan.odb
+place:     $(RESULTS)/3_place.odb
+cts:       $(RESULTS)/4_cts.odb
+route:     $(RESULTS)/5_route.odb
+gds:       $(RESULTS)/6_final.gds
+
+$(PLACED_DEF): $(RESULTS)/3_place.odb
+	$(call run_layout_script,flow/write_def.tcl,DESIGN_DB=$< DEF_FILE=$@)
+
+$(BUILD)/place_report.txt: $(RESULTS)/3_place.odb
+	$(call report_placement,$<,$(RESULTS)/3_place.sdc,$@)
+	@cat $@
+
+place-report: $(BUILD)/place_report.txt
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+early: $(PLACED_DEF)
+	$(SIGNOFF) --early $(PLACED_DEF) -j $(NUM_CORES) --out build/signoff/early
+
+floorplan-check: $(PLACED_DEF)
+	python3 tests/floorplan_check.py --def $(PLACED_DEF) --config flow/config.mk \
+	  --synth-report $(BUILD)/synth/cell_area.txt
+
+# The case holds an SRAM inside the keep-out, which the check must refuse
+floorplan-check-fixture:
+	@mkdir -p $(BUILD)
+	@if python3 tests/floorplan_check.py --def tests/cases/keepout_macro.def --config flow/config.mk \
+	     --layout-only > $(BUILD)/keepout_case.log 2>&1; then \
+	  cat $(BUILD)/keepout_case.log; echo "floorplan check passed a layout that it must refuse"; exit 1; \
+	elif grep -q '^FAIL no SRAM inside the keep-out' $(BUILD)/keepout_case.log; then \
+	  echo "floorplan check refused the SRAM in the keep-out, as it must"; \
+	else \
+	  cat $(BUILD)/keepout_case.log; echo "floorplan check failed the case for another reason"; exit 1; \
+	fi
+
+EQUIV_DIR := $(BUILD)/equivalence
+
+equivalence: $(RESULTS)/3_place.odb $(BUILD)/synth/csu.v
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/reference $(EQUIV_DIR)/netlist
+	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/stages
+	$(call write_reference,$(FILE_LIST),$(EQUIV_DIR)/reference/csu_ref.v)
+	$(call run_layout_script,tools/eq_netlist.tcl,DESIGN_DB=$(RESULTS)/3_place.odb NETLIST=$(EQUIV_DIR)/netlist/csu_placed.v)
+	$(call write_equivalence_job,$(EQUIV_DIR),csu_placed.v)
+	$(call run_equivalence,$(EQUIV_DIR))
+
+# Mutants and the goals run with the bench once it passes
+function:
+	$(SIGNOFF) --only lock,design,bench,mutants,goals -j $(NUM_CORES) --out build/signoff/function
+
+# Every step runs, so that one report shows all that failed
+CI_STEPS = function place early equivalence floorplan-check floorplan-check-fixture
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+test: ci
+
+signoff: gds
+	$(SIGNOFF)
+
+model:
+	model/murphi/run.sh
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+PICTURE_DEF ?= $(PLACED_DEF)
+
+picture: $(PICTURE_DEF)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(PICTURE_DEF) IMAGE=$(BUILD)/layout.png \
+	  openroad -no_init -exit flow/picture.tcl
+	@echo $(BUILD)/layout.png
+
+clean:
+	rm -rf $(BUILD)

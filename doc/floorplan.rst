@@ -1,0 +1,164 @@
+======================================
+Ganzhou-CSU floorplan and power grid
+======================================
+
+1 Outline
+=========
+
+The ``csu`` level is a 3:2 rectangle whose core holds the synthesized
+standard cells and the 22 SRAMs at 63% utilization. The outline is
+derived again from each whole synthesis until RTL freeze, when it is fixed.
+The derivation for the RTL with ``PIPES`` = 1 is given below.
+
+========================================= ==================
+Quantity                                  Value
+========================================= ==================
+Standard cells after synthesis            121,966
+Standard-cell area after synthesis        18,086 um2
+SRAM area (LEF outlines, 22 macros)       17,362 um2
+Core area needed at 63%                   56,266 um2
+Row height, site width                    0.27 um, 0.054 um
+Core margin                               2.16 um (8 rows)
+Die                                       296.46 x 197.64 um
+Core                                      292.14 x 193.32 um
+Starting utilization                      62.8%
+========================================= ==================
+
+The SRAM area is made up as follows.
+
+=================== ===== ================ ===========
+Macro               Count Size (um)        Area (um2)
+=================== ===== ================ ===========
+fakeram_256x64      8     16.72 x 42.00    5,617.9
+fakeregfile_128x64  6     8.36 x 33.60     1,685.4
+fakeram7_128x64     2     16.72 x 21.60    722.3
+fakeram7_64x256     6     33.25 x 46.80    9,336.6
+=================== ===== ================ ===========
+
+A 3:2 die whose height is a whole number of rows and whose width is a
+whole number of sites steps in units of 0.54 um by 0.81 um. The die is the
+smallest such step whose core reaches the needed area. The floorplan check
+recomputes this from the latest synthesis and fails, with the die it
+needs, when the starting utilization leaves 63% by more than 1.5 points.
+
+2 Keep-out
+==========
+
+The keep-out for the thermal sensor and process monitor is 20 x 20 um with
+its lower-left corner at 60% of the die width and 55% of its height, at
+(177.876, 108.702) um. It is built of the parts below.
+
+======================== ===================================================
+Part                     Effect
+======================== ===================================================
+Placement blockage       no standard cell is placed inside
+Routing obstructions     no signal or clock wire on M1 to M7
+Rows split at its edge   taps, end caps, M1 and M2 rails and fill stop there
+Supply grid              M5, M6 and M7 straps stop at its edge, M8 and M9
+                         pass over
+======================== ===================================================
+
+A row that only touches the keep-out is split too, because the rail that
+it shares with the next row is cut at the keep-out's edge.
+
+3 SRAM placement
+================
+
+Data flows from west to east. Every SRAM has all its pins on the left edge
+on M4, so R0 faces them west and MY east, and each macro faces the logic
+that uses it. The groups are found by their generate names, and their
+positions follow the die, so they move with the outline. The table gives
+the placement for the die of section 1.
+
+============== ================== ====================================== ===========
+Group          Macros             Arrangement                            Pins face
+============== ================== ====================================== ===========
+Position cache 8 fakeram_256x64   west, two columns of four, a bank per  east
+                                  row, 12 um strip at the edge for the
+                                  input registers, 14 um channel
+Clip store     6 fakeregfile      centre south (36% of the core width),  each other
+                                  two columns of three with an 18 um
+                                  channel for the clip loop
+Reorder buffer 2 fakeram7_128x64  centre north (40% of the core width),  each other
+                                  side by side with a 14 um channel
+Output queue   6 fakeram7_64x256  east, bank 0 in the west column and    each other
+                                  bank 1 in the east one, 16 um channel
+                                  for the output register, 8 um strip
+                                  at the edge for the rasterizer pins
+============== ================== ====================================== ===========
+
+The setup pipe, the classifier and the dispatch logic fill the centre and
+centre east, around the keep-out. The SRAMs are placed with their pin rows
+on M4 tracks (their origins on the 0.048 um pitch) and get a halo of 2 um,
+inside which rows are cut.
+
+4 Pins
+======
+
+Pins sit on M4 on the west and east edges and on M5 on the south edge, at
+least four tracks apart. Each interface is kept together in bit order.
+
+=================================================== ======== ===========
+Ports                                               Edge     Span
+=================================================== ======== ===========
+vtx_*, tri_*                                        west     whole edge
+ras_*                                               east     whole edge
+apb_*                                               south    20% to 44%
+clk, rst_n, pclk, presetn                           south    46% to 50%
+scan_en, scan_mode, scan_in[15:0], scan_out[15:0]   south    52% to 80%
+=================================================== ======== ===========
+
+5 Power grid
+============
+
+VDD and VSS bumps alternate in a checkerboard on a 50 um pitch from (25, 25)
+um, with VDD at the first site. Under every bump row the M8 layer carries a
+VDD strap 4 um below the row and a VSS strap 4 um above it, and every bump
+column has the same pair on M9, so each bump lands on a strap of its own
+net. M9 holds the block's supply pins. The layers are listed below.
+
+====== ========== ============ ========== =========================
+Layer  Direction  Width (um)   Pitch (um) Use
+====== ========== ============ ========== =========================
+M1, M2 horizontal 0.018        0.54       rails along the rows
+M5     vertical   0.120        5.40       straps, also over the SRAMs
+M6     horizontal 0.288        5.40       straps
+M7     vertical   0.544        10.80      straps joining M6 to M8
+M8     horizontal 1.6          50 (pair)  bump mesh
+M9     vertical   1.6          50 (pair)  bump mesh, supply pins
+====== ========== ============ ========== =========================
+
+The SRAM supply pins are M4 bars across each macro and are reached from the
+core's M5 straps. The vias from M6 to M7 use a cut pitch of 0.078 um and
+those from M8 to M9 one of 0.114 um, since the default via arrays break the
+deck's cut spacing. The platform gives M8 and M9 no resistance, so the
+final reports set it to 8.4 and 8.9 mohm per square. Taps are placed every
+20 um in every row, which keeps each cell within 30 um of one.
+
+6 Scan
+======
+
+After the floorplan every DFFHQNxN becomes the scan flip-flop SDFHxN of the
+same drive. Both store D and drive QN, so the functional path keeps its
+polarity. Along a chain each flop takes the previous one's QN, so the
+shifted data is inverted at every stage, and test patterns allow for it.
+
+After global placement 16 chains are stitched by location. Chains 0 to 14
+hold the core_clk flops and chain 15 the apb_clk flops. The core flops are
+cut into 15 strips of equal count by x, and each chain runs north on its
+strip's west half and back south on its east half, so that both ends are
+near the scan pins on the south edge. No chain starts or ends on the first
+stage of a synchronizer. ``scan_en`` drives every scan enable through its
+own buffer tree, which repair builds after stitching. The layout times the
+chains with ``scan_en`` and ``scan_mode`` free, so that the shift paths get
+hold repair, while sign-off holds them by case analysis in each mode.
+
+7 Placement and corners
+=======================
+
+Placement is timing driven at the 833.33 ps core clock from the first run,
+at a target density of 0.68. The flow times and repairs the slow corner (SS
+libraries, 0.63 V, 100 C) and the fast corner (FF libraries) together, with
+the SRAMs' typical views in both. After the clock tree the constraints are
+read again, so that port budgets count from the mean clock arrival at the
+registers, and setup and hold are repaired with a hold margin of 15 ps.
