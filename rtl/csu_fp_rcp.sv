@@ -148,18 +148,22 @@ module csu_fp_rcp
   logic        remainder_negative;
   logic        round_up;
   logic [23:0] quotient;
+  logic [23:0] quotient_up;
   logic [22:0] fraction;
   logic        exact;
   logic [8:0]  result_exponent;
   logic [31:0] packed_result;
 
   // 1/m has no finite binary expansion unless m = 1, so no tie is possible
-  // and the floor of the quotient decides the rounding.
+  // and the floor of the quotient decides the rounding. The rounded-up
+  // quotient is formed beside the plain one, so that the remainder sign only
+  // selects between them.
   always_comb begin
     remainder_negative = $signed(27'(g_stage[LAST].rem_sum + g_stage[LAST].rem_carry)) < 0;
     quotient           = 24'(g_stage[LAST].digit_plus - g_stage[LAST].digit_minus);
+    quotient_up        = 24'(g_stage[LAST].digit_plus - g_stage[LAST].digit_minus + 24'd2);
     round_up           = quotient[0] & ~remainder_negative;
-    fraction           = quotient[23:1] + {22'd0, round_up};
+    fraction           = round_up ? quotient_up[23:1] : quotient[23:1];
     exact              = (g_stage[LAST].fraction == 23'd0);
     result_exponent    = g_stage[LAST].exponent + {8'd0, exact};
 

@@ -20,7 +20,7 @@ module csu_setup_edge
   output logic [31:0]    dy1,
   output logic [31:0]    dx2,
   output logic [31:0]    dy2,
-  output logic [31:0]    inverse_area
+  output logic [95:0]    inverse_area
 );
 
   // ==========================================================================
@@ -145,25 +145,42 @@ module csu_setup_edge
   // Cross products, one edge per cycle
   // ==========================================================================
   // edge 2 in T_XY + 1, edge 1 in T_XY + 2, edge 0 in T_XY + 3
+  logic [1:0]  left_edge;
+  logic [1:0]  right_edge;
   logic [23:0] left_x;
   logic [23:0] left_y;
   logic [23:0] right_x;
   logic [23:0] right_y;
 
+  // Each multiplier has its own copy of the edge stages, so that a select
+  // drives the operands of one multiplier only. The copies need no reset
+  // because the product clock stays off until a triangle is in the stage.
+  always_ff @(posedge clk) begin
+    left_edge  <= tri_stage[T_XY +: 2];
+    right_edge <= tri_stage[T_XY +: 2];
+  end
+
   always_comb begin
-    if (tri_stage[T_XY+1]) begin
-      left_x  = x0_early;
-      left_y  = screen_y;
+    if (left_edge[0]) begin
+      left_x = x0_early;
+      left_y = screen_y;
+    end else if (left_edge[1]) begin
+      left_x = screen_x;
+      left_y = y0_early;
+    end else begin
+      left_x = x1_early;
+      left_y = y2_early;
+    end
+  end
+
+  always_comb begin
+    if (right_edge[0]) begin
       right_x = screen_x;
       right_y = y0_early;
-    end else if (tri_stage[T_XY+2]) begin
-      left_x  = screen_x;
-      left_y  = y0_early;
+    end else if (right_edge[1]) begin
       right_x = x0_early;
       right_y = screen_y;
     end else begin
-      left_x  = x1_early;
-      left_y  = y2_early;
       right_x = x2_early;
       right_y = y1_early;
     end
@@ -314,7 +331,9 @@ module csu_setup_edge
     .result   (area_float)
   );
 
-  csu_setup_rcp u_area_rcp (
+  csu_setup_rcp #(
+    .COPIES (3)
+  ) u_area_rcp (
     .clk      (clk),
     .test_en  (test_en),
     .stage_en (tri_stage[T_AREA + FP_I2F_LATENCY +: FP_RCP_LATENCY]),
@@ -376,7 +395,7 @@ module csu_setup_edge
   csu_setup_hold #(
     .WIDTH (64),
     .FIRST (T_DELTA),
-    .LAST  (T_LANE - 1)
+    .LAST  (T_LANE - 2)
   ) u_delta1_hold (
     .clk       (clk),
     .test_en   (test_en),
@@ -388,7 +407,7 @@ module csu_setup_edge
   csu_setup_hold #(
     .WIDTH (64),
     .FIRST (T_DELTA + 2),
-    .LAST  (T_LANE - 1)
+    .LAST  (T_LANE - 2)
   ) u_delta2_hold (
     .clk       (clk),
     .test_en   (test_en),

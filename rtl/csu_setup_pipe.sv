@@ -133,7 +133,7 @@ module csu_setup_pipe
   logic [31:0]  dy1;
   logic [31:0]  dx2;
   logic [31:0]  dy2;
-  logic [31:0]  inverse_area;
+  logic [95:0]  inverse_area;
   logic [127:0] origin;
   logic [255:0] gradients;
 

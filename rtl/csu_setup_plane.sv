@@ -13,7 +13,7 @@ module csu_setup_plane
   input  logic [31:0]    dy1,
   input  logic [31:0]    dx2,
   input  logic [31:0]    dy2,
-  input  logic [31:0]    inverse_area,
+  input  logic [95:0]    inverse_area,
   output logic [127:0]   origin,
   output logic [255:0]   gradients
 );
@@ -75,7 +75,7 @@ module csu_setup_plane
   csu_setup_hold #(
     .WIDTH (128),
     .FIRST (T_DIFF1),
-    .LAST  (T_LANE - 1)
+    .LAST  (T_LANE - 2)
   ) u_du1_hold (
     .clk       (clk),
     .test_en   (test_en),
@@ -87,7 +87,7 @@ module csu_setup_plane
   csu_setup_hold #(
     .WIDTH (128),
     .FIRST (T_DIFF2),
-    .LAST  (T_LANE - 1)
+    .LAST  (T_LANE - 2)
   ) u_du2_hold (
     .clk       (clk),
     .test_en   (test_en),
@@ -100,68 +100,84 @@ module csu_setup_plane
   // Lanes
   // ==========================================================================
   // Lane L takes gradient o = 3i + L in cycle T_LANE + i. Gradient o belongs
-  // to attribute o/2, dudx for even o and dudy for odd o.
-  logic [2:0]  item;
+  // to attribute o/2, dudx for even o and dudy for odd o. Lane 2 has no
+  // gradient in item 2.
   logic [31:0] lane_result [3];
 
-  assign item = tri_stage[T_LANE +: 3];
-
   for (genvar lane = 0; lane < 3; lane++) begin : g_lane
-    logic [31:0] left_u;
-    logic [31:0] left_d;
-    logic [31:0] right_u;
-    logic [31:0] right_d;
-    logic [31:0] left_product;
-    logic [31:0] right_product;
-    logic [31:0] numerator;
+    localparam int ITEMS = (lane < 2) ? 3 : 2;
+
+    logic [127:0]     candidate [ITEMS];
+    logic [ITEMS-1:1] item;
+    logic [127:0]     operand_next;
+    logic [127:0]     operand;
+    logic             gclk_operand;
+    logic [31:0]      left_product;
+    logic [31:0]      right_product;
+    logic [31:0]      numerator;
+
+    // operands as {right_d, right_u, left_d, left_u}
+    for (genvar i = 0; i < ITEMS; i++) begin : g_item
+      localparam int GRADIENT  = 3 * i + lane;
+      localparam int ATTRIBUTE = GRADIENT / 2;
+
+      if (GRADIENT % 2 == 0) begin : g_dudx
+        assign candidate[i] = {dy1, du2[32*ATTRIBUTE +: 32], dy2, du1[32*ATTRIBUTE +: 32]};
+      end else begin : g_dudy
+        assign candidate[i] = {dx2, du1[32*ATTRIBUTE +: 32], dx1, du2[32*ATTRIBUTE +: 32]};
+      end
+    end
+
+    // The operands of item i are registered in cycle T_LANE - 1 + i. Each
+    // lane has its own copy of the item stages, so that no select reaches
+    // more than one lane. The copy needs no reset because the operand clock
+    // stays off until a triangle is in the stage.
+    always_ff @(posedge clk) begin
+      item <= tri_stage[T_LANE-1 +: ITEMS-1];
+    end
 
     always_comb begin
-      int gradient;
-      int attribute;
-
-      gradient = lane;
-      for (int i = 0; i < 3; i++) begin
-        if (item[i] && (3 * i + lane) < 8) begin
-          gradient = 3 * i + lane;
+      operand_next = candidate[0];
+      for (int i = 1; i < ITEMS; i++) begin
+        if (item[i]) begin
+          operand_next = candidate[i];
         end
       end
-      attribute = gradient / 2;
+    end
 
-      if (gradient % 2 == 0) begin
-        left_u  = du1[32*attribute +: 32];
-        left_d  = dy2;
-        right_u = du2[32*attribute +: 32];
-        right_d = dy1;
-      end else begin
-        left_u  = du2[32*attribute +: 32];
-        left_d  = dx1;
-        right_u = du1[32*attribute +: 32];
-        right_d = dx2;
-      end
+    csu_clock_gate u_gate_operand (
+      .clk     (clk),
+      .en      (|tri_stage[T_LANE-1 +: ITEMS]),
+      .test_en (test_en),
+      .gclk    (gclk_operand)
+    );
+
+    always_ff @(posedge gclk_operand) begin
+      operand <= operand_next;
     end
 
     csu_fp_mul u_left (
       .clk      (clk),
       .test_en  (test_en),
-      .stage_en ({|tri_stage[T_LANE+1 +: 3], |tri_stage[T_LANE +: 3]}),
-      .a        (left_u),
-      .b        (left_d),
+      .stage_en ({|tri_stage[T_LANE+1 +: ITEMS], |tri_stage[T_LANE +: ITEMS]}),
+      .a        (operand[31:0]),
+      .b        (operand[63:32]),
       .result   (left_product)
     );
 
     csu_fp_mul u_right (
       .clk      (clk),
       .test_en  (test_en),
-      .stage_en ({|tri_stage[T_LANE+1 +: 3], |tri_stage[T_LANE +: 3]}),
-      .a        (right_u),
-      .b        (right_d),
+      .stage_en ({|tri_stage[T_LANE+1 +: ITEMS], |tri_stage[T_LANE +: ITEMS]}),
+      .a        (operand[95:64]),
+      .b        (operand[127:96]),
       .result   (right_product)
     );
 
     csu_fp_add u_numerator (
       .clk      (clk),
       .test_en  (test_en),
-      .stage_en ({|tri_stage[T_LANE+3 +: 3], |tri_stage[T_LANE+2 +: 3]}),
+      .stage_en ({|tri_stage[T_LANE+3 +: ITEMS], |tri_stage[T_LANE+2 +: ITEMS]}),
       .a        (left_product),
       .b        (right_product),
       .subtract (1'b1),
@@ -171,9 +187,9 @@ module csu_setup_plane
     csu_fp_mul u_scale (
       .clk      (clk),
       .test_en  (test_en),
-      .stage_en ({|tri_stage[T_IA+1 +: 3], |tri_stage[T_IA +: 3]}),
+      .stage_en ({|tri_stage[T_IA+1 +: ITEMS], |tri_stage[T_IA +: ITEMS]}),
       .a        (numerator),
-      .b        (inverse_area),
+      .b        (inverse_area[32*lane +: 32]),
       .result   (lane_result[lane])
     );
   end

@@ -3,12 +3,14 @@
 // ============================================================================
 module csu_setup_rcp
   import csu_fp_pkg::*;
-(
+#(
+  parameter int COPIES = 1
+) (
   input  logic                      clk,
   input  logic                      test_en,
   input  logic [FP_RCP_LATENCY-1:0] stage_en,
   input  logic [31:0]               a,
-  output logic [31:0]               result
+  output logic [32*COPIES-1:0]      result
 );
 
   // The digit recurrence of csu_fp_rcp, with each of two stages used for
@@ -164,6 +166,7 @@ module csu_setup_rcp
   logic        remainder_negative;
   logic        round_up;
   logic [23:0] quotient;
+  logic [23:0] quotient_up;
   logic [22:0] fraction;
   logic        exact;
   logic [8:0]  result_exponent;
@@ -177,12 +180,15 @@ module csu_setup_rcp
   );
 
   // 1/m has no finite binary expansion unless m = 1, so no tie is possible
-  // and the floor of the quotient decides the rounding.
+  // and the floor of the quotient decides the rounding. The rounded-up
+  // quotient is formed beside the plain one, so that the remainder sign only
+  // selects between them.
   always_comb begin
     remainder_negative = $signed(27'(g_stage[1].rem_sum + g_stage[1].rem_carry)) < 0;
     quotient           = 24'(g_stage[1].digit_plus - g_stage[1].digit_minus);
+    quotient_up        = 24'(g_stage[1].digit_plus - g_stage[1].digit_minus + 24'd2);
     round_up           = quotient[0] & ~remainder_negative;
-    fraction           = quotient[23:1] + {22'd0, round_up};
+    fraction           = round_up ? quotient_up[23:1] : quotient[23:1];
     exact              = (g_stage[1].fraction == 23'd0);
     result_exponent    = g_stage[1].exponent + {8'd0, exact};
 
@@ -197,8 +203,9 @@ module csu_setup_rcp
     end
   end
 
+  // One result register for each group of readers
   always_ff @(posedge gclk_result) begin
-    result <= packed_result;
+    result <= {COPIES{packed_result}};
   end
 
 endmodule

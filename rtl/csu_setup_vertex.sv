@@ -3,6 +3,7 @@
 // ============================================================================
 module csu_setup_vertex
   import csu_setup_pkg::*;
+  import csu_fp_pkg::*;
 (
   input  logic              clk,
   input  logic              test_en,
@@ -75,8 +76,9 @@ module csu_setup_vertex
   // ==========================================================================
   // Reciprocal of w
   // ==========================================================================
-  logic [31:0]  reciprocal;
-  logic [159:0] operands;
+  logic [31:0] reciprocal;
+  logic [63:0] position;
+  logic [95:0] operands;
 
   csu_fp_rcp u_rcp (
     .clk      (clk),
@@ -87,15 +89,42 @@ module csu_setup_vertex
   );
 
   csu_setup_delay #(
-    .WIDTH (160),
+    .WIDTH (64),
     .DEPTH (V_MUL)
-  ) u_operands (
+  ) u_position (
     .clk      (clk),
     .test_en  (test_en),
     .stage_en (vertex_valid[V_MUL-1:0]),
-    .d        ({b2, b1, z, y, x}),
+    .d        ({y, x}),
+    .q        (position)
+  );
+
+  csu_setup_delay #(
+    .WIDTH (96),
+    .DEPTH (V_ATTRIBUTE)
+  ) u_operands (
+    .clk      (clk),
+    .test_en  (test_en),
+    .stage_en (vertex_valid[V_ATTRIBUTE-1:0]),
+    .d        ({b2, b1, z}),
     .q        (operands)
   );
+
+  // The attribute products take 1/w from a register of their own, one cycle
+  // later, so that the result of the reciprocal drives x and y only.
+  logic        gclk_copy;
+  logic [31:0] reciprocal_copy;
+
+  csu_clock_gate u_gate_copy (
+    .clk     (clk),
+    .en      (vertex_valid[V_MUL]),
+    .test_en (test_en),
+    .gclk    (gclk_copy)
+  );
+
+  always_ff @(posedge gclk_copy) begin
+    reciprocal_copy <= reciprocal;
+  end
 
   // ==========================================================================
   // Products with 1/w
@@ -107,38 +136,11 @@ module csu_setup_vertex
   logic [31:0] yr;
   logic [31:0] r;
 
-  csu_fp_mul u_mul_z (
-    .clk      (clk),
-    .test_en  (test_en),
-    .stage_en (vertex_valid[V_SCALE-1:V_MUL]),
-    .a        (operands[95:64]),
-    .b        (reciprocal),
-    .result   (zr)
-  );
-
-  csu_fp_mul u_mul_b1 (
-    .clk      (clk),
-    .test_en  (test_en),
-    .stage_en (vertex_valid[V_SCALE-1:V_MUL]),
-    .a        (operands[127:96]),
-    .b        (reciprocal),
-    .result   (b1r)
-  );
-
-  csu_fp_mul u_mul_b2 (
-    .clk      (clk),
-    .test_en  (test_en),
-    .stage_en (vertex_valid[V_SCALE-1:V_MUL]),
-    .a        (operands[159:128]),
-    .b        (reciprocal),
-    .result   (b2r)
-  );
-
   csu_fp_mul u_mul_x (
     .clk      (clk),
     .test_en  (test_en),
     .stage_en (vertex_valid[V_SCALE-1:V_MUL]),
-    .a        (operands[31:0]),
+    .a        (position[31:0]),
     .b        (reciprocal),
     .result   (xr)
   );
@@ -147,19 +149,46 @@ module csu_setup_vertex
     .clk      (clk),
     .test_en  (test_en),
     .stage_en (vertex_valid[V_SCALE-1:V_MUL]),
-    .a        (operands[63:32]),
+    .a        (position[63:32]),
     .b        (reciprocal),
     .result   (yr)
   );
 
+  csu_fp_mul u_mul_z (
+    .clk      (clk),
+    .test_en  (test_en),
+    .stage_en (vertex_valid[V_ATTRIBUTE +: FP_MUL_LATENCY]),
+    .a        (operands[31:0]),
+    .b        (reciprocal_copy),
+    .result   (zr)
+  );
+
+  csu_fp_mul u_mul_b1 (
+    .clk      (clk),
+    .test_en  (test_en),
+    .stage_en (vertex_valid[V_ATTRIBUTE +: FP_MUL_LATENCY]),
+    .a        (operands[63:32]),
+    .b        (reciprocal_copy),
+    .result   (b1r)
+  );
+
+  csu_fp_mul u_mul_b2 (
+    .clk      (clk),
+    .test_en  (test_en),
+    .stage_en (vertex_valid[V_ATTRIBUTE +: FP_MUL_LATENCY]),
+    .a        (operands[95:64]),
+    .b        (reciprocal_copy),
+    .result   (b2r)
+  );
+
   csu_setup_delay #(
     .WIDTH (32),
-    .DEPTH (V_SCALE - V_MUL)
+    .DEPTH (FP_MUL_LATENCY)
   ) u_reciprocal (
     .clk      (clk),
     .test_en  (test_en),
-    .stage_en (vertex_valid[V_SCALE-1:V_MUL]),
-    .d        (reciprocal),
+    .stage_en (vertex_valid[V_ATTRIBUTE +: FP_MUL_LATENCY]),
+    .d        (reciprocal_copy),
     .q        (r)
   );
 
