@@ -27,7 +27,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*' \
          -o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
 
-.PHONY: all synth floorplan place cts route gds model test ci function signoff picture early equivalence place-report \
+.PHONY: all synth floorplan place cts route gds model test ci function signoff picture early equivalence place-report ir-estimate \
         floorplan-check floorplan-check-fixture clean FORCE
 
 all: place
@@ -177,3 +177,9 @@ picture: $(PICTURE_DEF)
 
 clean:
 	rm -rf $(BUILD)
+
+# ----------------------------------------------------------------------------
+# Early drop estimate
+# ----------------------------------------------------------------------------
+ir-estimate: $(RESULTS)/3_place.odb
+	$(call run_layout_script,flow/ir_estimate.tcl,DESIGN_DB=$< DESIGN_SDC=$(RESULTS)/3_place.sdc TYP_LIB_FILES="$(call corner_libs,TT)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 BUMP_PITCH=50.0 BUMP_OFFSET=25.0 IR_DIR=build/ir)

@@ -112,20 +112,23 @@ scan_en, scan_mode, scan_in[15:0], scan_out[15:0]   south    52% to 80%
 ============
 
 VDD and VSS bumps alternate in a checkerboard on a 50 um pitch from (25, 25)
-um, with VDD at the first site. Under every bump row the M8 layer carries a
-VDD strap 4 um below the row and a VSS strap 4 um above it, and every bump
-column has the same pair on M9, so each bump lands on a strap of its own
-net. M9 holds the block's supply pins. The layers are listed below.
+um, with VDD at the first site. A VDD and a VSS strap of the M8 layer lie
+1 um below and above the centre line of every bump row, and the same pair
+of M9 straps beside every bump column, so each bump lands on a strap of its
+own net. Because M8 and M9 carry no signals, the pair repeats every quarter
+of the bump pitch. M9 holds the block's supply pins. The layers are listed
+below. The grid was widened from its first version after the early drop
+estimate (see runs/).
 
 ====== ========== ============ ========== =========================
 Layer  Direction  Width (um)   Pitch (um) Use
 ====== ========== ============ ========== =========================
 M1, M2 horizontal 0.018        0.54       rails along the rows
-M5     vertical   0.120        5.40       straps, also over the SRAMs
-M6     horizontal 0.288        5.40       straps
-M7     vertical   0.544        10.80      straps joining M6 to M8
-M8     horizontal 1.6          50 (pair)  bump mesh
-M9     vertical   1.6          50 (pair)  bump mesh, supply pins
+M5     vertical   0.216        2.70       straps, also over the SRAMs
+M6     horizontal 0.576        5.40       straps
+M7     vertical   1.088        5.40       straps joining M6 to M8
+M8     horizontal 2.0          12.5 (pair) bump mesh
+M9     vertical   2.0          12.5 (pair) bump mesh, supply pins
 ====== ========== ============ ========== =========================
 
 The SRAM supply pins are M4 bars across each macro and are reached from the

@@ -227,3 +227,77 @@ as qualified data.
 A BIST start closes both input ports, drains everything including the
 output queue, and then runs March C- on every macro in parallel. The
 per-macro fail flags return as qualified data with the acknowledge.
+
+8 Floorplan and power
+=====================
+
+The die is a 3:2 rectangle whose area comes from 63% utilization of the
+synthesized cells and the macros. Data flows from west to east: the
+position cache sits at the west edge beside the input pins, the clip
+store in the centre south with the loop logic between its two columns,
+the descriptor macros in the centre north, the setup pipe in the centre
+east around the keep-out, and the packet pool at the east edge beside the
+rasterizer pins. The APB registers, the BIST controller and the clock,
+reset and scan pins are on the south edge. The derivation of the outline,
+the macro placement, the keep-out, the pins and the supply grid are given
+in the Ganzhou-CSU floorplan and power grid document.
+
+Static drop is linear in current, so 3% of the supply at 1.25 times the
+full-load power is 2.4% at full load, which is the limit that the
+sign-off configuration holds. Each SRAM counts 3 mW throughout the
+full-load workload. Each rail's bumps are about 70 um apart at about
+3 W/mm2, so the grid was sized from an estimate at placement.
+
+9 Budgets
+=========
+
+9.1 Cells
+---------
+
+The plan's cell estimates came from an operator count at the stated
+rates. The first whole synthesis, at the slow corner with LVT and SLVT
+cells, gave the counts below for each unit alone.
+
+==================== ================ ==========
+Unit                 Planned          Synthesized
+==================== ================ ==========
+intake               5,000            5,322
+classifier           6,000            6,196
+clip engine          14,000           38,111
+reorder and fan      5,000            4,364
+setup pipe, each     25,000 to 35,000 54,127
+output queue         6,000            9,356
+APB and BIST         4,000            4,162
+==================== ================ ==========
+
+The operator count was right, but each FP32 operator is larger than
+planned. A multiplier with its two pipeline stages takes about 1,400
+cells, an adder about 900 and a correctly rounded reciprocal about 3,400.
+Every flip-flop of the library has an inverted output only, which adds an
+inverter to many register bits.
+
+The whole block comes to 125,481 cells with one pipe, 178,384 with two,
+234,001 with three and 291,187 with four. ``PIPES`` = 1 comes nearest to
+the planned 80,000 cells and is set in the RTL package. The planned size
+of the block is therefore about 125,000 cells. With one pipe the block
+accepts one unclipped triangle every three cycles, which meets the
+throughput goal judged per pipe and scaled to three pipes.
+
+9.2 Threshold voltages
+----------------------
+
+SLVT cells are capped at 32% of the cells. Synthesis uses LVT cells and
+prices SLVT cells 15% above their area, so that they are taken only where
+LVT misses the clock. The share is measured after each run and recorded
+in runs/.
+
+10 Verification
+===============
+
+The bit-exact reference model fixes every arithmetic result and
+generates the test cases. The top-level testbench is self-checking against
+the model's packets and was written from this specification and the
+interface document. Its runs are listed in the testbench's own document.
+The ordering protocol is model-checked in Murphi, and each counterexample
+of its broken variants is a directed test of the ordering units. Each
+arithmetic unit has a unit test against the model's operators.

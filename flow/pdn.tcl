@@ -19,23 +19,26 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40 -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.480 -pitch 10.80 -offset 2.000
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.096 -pitch 2.70 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.576 -spacing 0.192 -pitch 5.40 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 1.088 -spacing 0.480 -pitch 5.40 -offset 2.000
 
-# The mesh follows the bumps: every bump row has a VDD and a VSS strap on M8,
-# 4 um below and above its centre, and every bump column the same on M9, so
-# each bump of the checkerboard lands on a strap of its own net.
+# The mesh follows the bumps: a VDD and a VSS strap on M8 lie 1 um below and
+# above every bump row's centre, and the same pair on M9 beside every bump
+# column, so each bump of the checkerboard lands on a strap of its own net.
 set core        [[ord::get_db_block] getCoreArea]
 set core_left   [ord::dbu_to_microns [$core xMin]]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
-set mesh_width  1.6
-set mesh_gap    [expr {8.0 - $mesh_width}]
+# M8 and M9 carry no signals, so the pair repeats every quarter of the bump
+# pitch. With one pair a bump row the early drop estimate read 36%.
+set mesh_width  2.0
+set mesh_gap    2.0
+set mesh_pitch  [expr {$::env(BUMP_PITCH) / 4.0}]
 
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_gap -pitch $::env(BUMP_PITCH) \
-  -offset [expr {$::env(BUMP_OFFSET) - 4.0 - $mesh_width / 2 - $core_bottom}]
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_gap -pitch $::env(BUMP_PITCH) \
-  -offset [expr {$::env(BUMP_OFFSET) - 4.0 - $mesh_width / 2 - $core_left}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_gap -pitch $mesh_pitch \
+  -offset [expr {$::env(BUMP_OFFSET) - $mesh_gap / 2 - $mesh_width - $core_bottom}]
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_gap -pitch $mesh_pitch \
+  -offset [expr {$::env(BUMP_OFFSET) - $mesh_gap / 2 - $mesh_width - $core_left}]
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
