@@ -210,3 +210,39 @@ full rate)          cycle of bank 0 is taken by a read or a buffer write,
                     same entry is allocated again, and its read would be
                     served the old polygon's rewrite.
 =================== ======================================================== =====================
+
+Bench tests
+-----------
+
+Each counterexample is repeated by a directed test of the order unit
+testbench, selected with ``+test=NAME``. Every test fails when it does not
+reach the situation of its counterexample.
+
+``ordering_tag_copy``
+    The clip engine stand-in releases a context once the polygon has been
+    copied to its output stage. The test checks that the next clipped
+    triangle takes that context while the fanned triangle of its previous
+    owner is still in the fan, and that every fanned triangle carries the
+    tag of its own triangle.
+
+``ordering_slot_reservation``
+    Younger unclipped and clipped triangles stream in while the oldest
+    clipped triangles clip. The test checks that the free slots never fall
+    below those reserved, that no fanned triangle waits for a slot, and
+    that the reservation holds back unclipped triangles at least once.
+    With one pipe the pool does not fill within the clip time, so the test
+    is run with two or more pipes.
+
+``ordering_read_forward``
+    An empty polygon ends while the following triangles are allocated.
+    A shadow of every descriptor write is compared with every read, and
+    the triangle two sequence numbers after the clipped one must be read
+    from a bank buffer at least once.
+
+``ordering_rewrite_wrap``
+    Two clipped triangles in one descriptor bank sit in a full-rate stream
+    of three-bank triangles that runs past the wrap of the ring. The shadow
+    check runs throughout, a held rewrite must go in the cycle after its
+    read is served or its descriptor retires, and the rewrite of the second
+    triangle must still be held when it retires at least once. The test
+    needs three or more pipes.

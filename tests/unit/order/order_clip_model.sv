@@ -10,6 +10,7 @@ module order_clip_model #(
   input  logic [7:0]   latency_min,
   input  logic [7:0]   latency_span,
   input  logic         beat_gaps,
+  input  logic         early_free,
 
   input  logic         clip_in_valid,
   output logic         clip_in_ready,
@@ -40,14 +41,16 @@ module order_clip_model #(
   logic [31:0]  random;
   int           free_index;
 
-  // polygon being sent, with tag and sequence copied when its final pass starts
+  // polygon being sent, copied out of its context when its final pass starts
   logic         sending;
   int           sending_context;
   int           beat;
   int           size;
+  logic [383:0] out_vtx;
   logic [33:0]  out_tag;
   logic [7:0]   out_seq;
   logic         show;
+  int           chosen;
 
   always_comb begin
     free_index = -1;
@@ -83,26 +86,39 @@ module order_clip_model #(
 
       // any finished context may start its final pass, not only the oldest
       if (!sending) begin
+        chosen = -1;
         for (int k = 0; k < CONTEXTS; k++) begin
           int c;
           c = (k + int'(random[26:24])) % CONTEXTS;
-          if (!sending && used[c] && due[c] <= now) begin
-            sending         <= 1'b1;
-            sending_context <= c;
-            beat            <= 0;
-            size            <= polygon_size(tag[c]);
-            out_tag         <= tag[c];
-            out_seq         <= seq[c];
-            show            <= 1'b1;
+          if (used[c] && due[c] <= now) begin
+            chosen = c;
+          end
+        end
+        if (chosen >= 0) begin
+          sending         <= 1'b1;
+          sending_context <= chosen;
+          beat            <= 0;
+          size            <= polygon_size(tag[chosen]);
+          out_vtx         <= vtx[chosen];
+          out_tag         <= tag[chosen];
+          out_seq         <= seq[chosen];
+          show            <= 1'b1;
+          // With early_free the context is released at once, as the engine
+          // releases it once the polygon sits in its output buffer, so a new
+          // triangle can take it while the fan still drains it.
+          if (early_free) begin
+            used[chosen] <= 1'b0;
           end
         end
       end else if (clip_out_valid && clip_out_ready) begin
         beat <= beat + 1;
         show <= ~beat_gaps | random[3];
         if (clip_out_last) begin
-          sending                <= 1'b0;
-          show                   <= 1'b0;
-          used[sending_context]  <= 1'b0;
+          sending <= 1'b0;
+          show    <= 1'b0;
+          if (!early_free) begin
+            used[sending_context] <= 1'b0;
+          end
         end
       end else if (!show) begin
         show <= ~beat_gaps | random[3];
@@ -113,11 +129,11 @@ module order_clip_model #(
   assign clip_out_valid = sending & show;
   assign clip_out_none  = size == 0;
   assign clip_out_last  = (size == 0) | (beat == size - 1);
-  assign clip_out_vtx   = polygon_vertex(vtx[sending_context], out_tag, beat);
+  assign clip_out_vtx   = polygon_vertex(out_vtx, out_tag, beat);
   assign clip_out_tag   = out_tag;
   assign clip_out_seq   = out_seq;
   always_comb begin
-    busy = clip_in_valid;
+    busy = clip_in_valid | sending;
     for (int c = 0; c < CONTEXTS; c++) begin
       busy = busy | used[c];
     end

@@ -203,14 +203,30 @@ module order_tb;
   logic [7:0]  clip_latency_min = 8'd6;
   logic [7:0]  clip_latency_span = 8'd40;
   logic        clip_beat_gaps = 1'b1;
+  logic        clip_early_free = 1'b0;
+
+  // fixed clip latency by serial, where a directed test sets one
+  int          clip_latency_of [1024];
+  logic [7:0]  clip_latency_used;
+  logic [7:0]  clip_span_used;
+
+  always_comb begin
+    clip_latency_used = clip_latency_min;
+    clip_span_used    = clip_latency_span;
+    if (clip_latency_of[int'(clip_in_tag[9:0])] >= 0) begin
+      clip_latency_used = 8'(clip_latency_of[int'(clip_in_tag[9:0])]);
+      clip_span_used    = 8'd0;
+    end
+  end
 
   order_clip_model u_clip (
     .clk            (gclk_clip),
     .rst            (rst),
     .seed           (clip_seed),
-    .latency_min    (clip_latency_min),
-    .latency_span   (clip_latency_span),
+    .latency_min    (clip_latency_used),
+    .latency_span   (clip_span_used),
     .beat_gaps      (clip_beat_gaps),
+    .early_free     (clip_early_free),
     .clip_in_valid  (clip_in_valid),
     .clip_in_ready  (clip_in_ready),
     .clip_in_vtx    (clip_in_vtx),
@@ -617,6 +633,160 @@ module order_tb;
     end
   end
 
+  // ==========================================================================
+  // Ordering protocol checks
+  // ==========================================================================
+  bit descriptor_check = 1'b0;
+  bit reservation_check = 1'b0;
+
+  // ---------------------------------------------------------------- descriptor shadow
+  // A read returns what was last written for its sequence number before the
+  // read was issued. A rewrite entering in the read's own cycle is patched
+  // later by the output queue, so it is not yet expected here.
+  logic [63:0] shadow_desc [256];
+  bit          shadow_read_valid = 1'b0;
+  logic [7:0]  shadow_read_seq;
+  logic [63:0] shadow_read_desc;
+  int          descriptor_reads = 0;
+
+  always @(posedge gclk_reorder) begin
+    if (rst) begin
+      shadow_read_valid = 1'b0;
+    end else if (descriptor_check) begin
+      if (retire_valid) begin
+        if (!shadow_read_valid) begin
+          fail("descriptor read data without a read");
+        end else if (retire_desc !== shadow_read_desc) begin
+          fail($sformatf("descriptor read of sequence %0d gave %h, last written %h", shadow_read_seq,
+                         retire_desc, shadow_read_desc));
+        end
+        descriptor_reads++;
+      end
+      shadow_read_valid = retire_rd;
+      shadow_read_seq   = retire_seq;
+      shadow_read_desc  = shadow_desc[retire_seq];
+      if (u_reorder.taken_valid) begin
+        shadow_desc[u_reorder.taken_seq] = u_reorder.taken_held;
+      end
+      if (u_reorder.fan_end) begin
+        shadow_desc[u_reorder.clip_out_seq] = u_reorder.fanned_desc;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- read forwarding
+  int forward_target = -1;
+  int forward_target_hits = 0;
+  int forward_buffer_reads = 0;
+
+  always @(posedge gclk_reorder) begin
+    if (!rst && retire_rd && u_reorder.u_ring.pend_valid[retire_seq[0]]
+        && u_reorder.u_ring.pend_seq[retire_seq[0]] == retire_seq) begin
+      forward_buffer_reads++;
+      if (int'(retire_seq) == forward_target) begin
+        forward_target_hits++;
+        $display("INFO cycle %0d: sequence %0d, two after the clipped one, read from the bank %0d write buffer",
+                 cycle, retire_seq, retire_seq[0]);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- held rewrite
+  int     wrap_target = -1;
+  int     wrap_retired_drops = 0;
+  int     wrap_served_drops = 0;
+  longint held_since = 0;
+
+  bit     held_done = 1'b0;
+  logic   [7:0] held_done_seq;
+
+  always @(posedge gclk_reorder) begin
+    if (!rst) begin
+      // a rewrite whose read was served or whose descriptor retired must go
+      if (held_done && u_reorder.u_ring.update_held && u_reorder.u_ring.update_held_seq == held_done_seq) begin
+        fail($sformatf("rewrite of sequence %0d still held after its read was served or it retired",
+                       held_done_seq));
+      end
+      held_done     = u_reorder.u_ring.update_held && !u_reorder.u_ring.update_valid
+                    && (u_reorder.u_ring.update_served || u_reorder.u_ring.update_retired);
+      held_done_seq = u_reorder.u_ring.update_held_seq;
+      if (u_reorder.fan_end) begin
+        held_since = cycle + 1;
+      end
+      if (u_reorder.u_ring.update_held && !u_reorder.u_ring.update_valid
+          && u_reorder.u_ring.bank_update == 2'b00
+          && int'(u_reorder.u_ring.update_held_seq) == wrap_target) begin
+        if (u_reorder.u_ring.update_served) begin
+          wrap_served_drops++;
+        end else if (u_reorder.u_ring.update_retired) begin
+          wrap_retired_drops++;
+          $display("INFO cycle %0d: rewrite of sequence %0d dropped at its retirement after %0d cycles held",
+                   cycle, wrap_target, cycle - held_since + 1);
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- reservations
+  int reserved_held = 0;
+  int reservation_holds = 0;
+  int free_slots_least = 128;
+
+  always @(posedge gclk_reorder) begin
+    if (rst) begin
+      reserved_held = 0;
+    end else if (reservation_check) begin
+      int free_slots;
+      free_slots = $countones(u_reorder.u_slots.free_map[0]) + $countones(u_reorder.u_slots.free_map[1]);
+      if (free_slots < free_slots_least) begin
+        free_slots_least = free_slots;
+      end
+      if (free_slots < reserved_held) begin
+        fail($sformatf("%0d free slots for %0d reserved ones", free_slots, reserved_held));
+      end
+      if (u_reorder.fan_want && !u_reorder.free_valid[u_reorder.fan_bank]) begin
+        fail($sformatf("fanned triangle of sequence %0d waits for a free slot in bank %0d",
+                       u_reorder.clip_out_seq, u_reorder.fan_bank));
+      end
+      if (cls_valid && !cls_clip && !u_reorder.fan_want && u_reorder.pipe_any && u_reorder.ring_room
+          && u_reorder.free_valid[u_reorder.tail_bank] && !u_reorder.open_unclipped[u_reorder.tail_bank]) begin
+        reservation_holds++;
+      end
+      if (u_reorder.clip_go) begin
+        reserved_held += 7;
+      end
+      if (u_reorder.fan_go) begin
+        reserved_held--;
+      end
+      if (u_reorder.fan_end) begin
+        reserved_held -= 7 - int'(u_reorder.fan_total);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- context reuse
+  // The stand-in writes the owner's serial into every polygon vertex, so a
+  // fanned triangle must carry the tag of that serial.
+  int context_reuse_hits = 0;
+
+  always @(posedge gclk_reorder) begin
+    if (!rst && u_reorder.fan_go && clip_out_tag[26:0] !== clip_out_vtx[186:160]) begin
+      fail($sformatf("fanned triangle of triangle %0d dispatched with the tag of triangle %0d",
+                     clip_out_vtx[186:160], clip_out_tag[26:0]));
+    end
+  end
+
+  always @(posedge gclk_clip) begin
+    if (!rst && clip_in_valid && clip_in_ready && u_clip.sending
+        && u_clip.free_index == u_clip.sending_context) begin
+      context_reuse_hits++;
+      if (context_reuse_hits <= 3) begin
+        $display("INFO cycle %0d: triangle %0d takes context %0d while the fan still holds triangle %0d",
+                 cycle, clip_in_tag[26:0], u_clip.free_index, u_clip.out_tag[26:0]);
+      end
+    end
+  end
+
   // ---------------------------------------------------------------- trace
   longint trace_from = -1;
   longint trace_to = -1;
@@ -699,6 +869,8 @@ module order_tb;
     repeat (n) @(posedge clk);
   endtask
 
+  longint drain_limit = CYCLE_LIMIT;
+
   task automatic drain();
     longint start;
     start = cycle;
@@ -706,7 +878,7 @@ module order_tb;
            || expect_data.size() != 0 || intake_busy || cls_busy || clip_busy
            || reorder_busy || oq_busy || (|pipe_busy)) begin
       @(posedge clk);
-      if (cycle - start > CYCLE_LIMIT) begin
+      if (cycle - start > drain_limit) begin
         fail($sformatf("no progress, %0d packets still expected", expect_data.size()));
         return;
       end
@@ -867,6 +1039,121 @@ module order_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------- ordering counterexamples
+  function automatic void add_clipped(int polygon, int latency);
+    clip_latency_of[serial % 1024] = latency;
+    add_triangle(1, 100, 0, 0, polygon);
+  endfunction
+
+  function automatic void add_unclipped(int count);
+    for (int i = 0; i < count; i++) begin
+      add_triangle(1, 0, 0, 0);
+    end
+  endfunction
+
+  // A's context is taken by B while A's fanned triangle is still in the fan
+  task automatic run_tag_copy();
+    preload_all();
+    drain();
+    timing_required = 1'b0;
+    drain_limit     = 20000;
+    clip_early_free = 1'b1;
+    clip_beat_gaps  = 1'b0;
+    for (int n = 0; n <= 8; n++) begin
+      for (int k = 0; k < 7; k++) begin
+        add_clipped(9, 200);
+      end
+      add_unclipped(n);
+      add_clipped(3, 0);
+      add_clipped(3, 30);
+      add_unclipped(10);
+      drain();
+    end
+    $display("INFO context reused under a pending fanned triangle %0d times", context_reuse_hits);
+    if (context_reuse_hits == 0) begin
+      fail("no clipped triangle took a context whose fanned triangle was still pending");
+    end
+  endtask
+
+  // younger packets fill the pool while the oldest clipped triangle clips
+  task automatic run_slot_reservation();
+    preload_all();
+    drain();
+    timing_required   = 1'b0;
+    drain_limit       = 20000;
+    reservation_check = 1'b1;
+    for (int round = 0; round < 2; round++) begin
+      for (int k = 0; k < (round == 0 ? 1 : 8); k++) begin
+        add_clipped(9, 250);
+      end
+      for (int i = 0; i < 200; i++) begin
+        if (i % 16 == 15) begin
+          add_clipped(9, 20);
+        end else begin
+          add_triangle(1, 0, 0, 0);
+        end
+      end
+      drain();
+    end
+    $display("INFO unclipped triangle held back by the reservation in %0d cycles, fewest free slots %0d",
+             reservation_holds, free_slots_least);
+    if (reservation_holds == 0) begin
+      fail("the reservation never held back an unclipped triangle");
+    end
+  endtask
+
+  // an empty polygon's rewrite pushes a later allocation into a bank buffer
+  task automatic run_read_forward();
+    preload_all();
+    drain();
+    drain_limit      = 20000;
+    descriptor_check = 1'b1;
+    clip_beat_gaps   = 1'b0;
+    for (int delay = 0; delay < 10; delay++) begin
+      if (serial % 2 != 0) begin
+        add_unclipped(1);
+      end
+      forward_target = (serial + 2) % 256;
+      add_clipped(0, delay);
+      add_unclipped(16);
+      drain();
+    end
+    $display("INFO %0d descriptor reads checked, %0d from a write buffer, %0d of the target",
+             descriptor_reads, forward_buffer_reads, forward_target_hits);
+    if (forward_target_hits == 0) begin
+      fail("no triangle two after a clipped one was read from a write buffer");
+    end
+  endtask
+
+  // a rewrite held under a full-rate stream, across the wrap of the ring
+  task automatic run_rewrite_wrap();
+    if (PIPE_COUNT < 3) begin
+      fail("a full-rate stream needs three pipes");
+      return;
+    end
+    preload_all();
+    drain();
+    drain_limit      = 20000;
+    descriptor_check = 1'b1;
+    clip_beat_gaps   = 1'b0;
+    for (int gap = 2; gap <= 6; gap += 2) begin
+      for (int late = 24; late < 36; late++) begin
+        add_unclipped(40);
+        add_clipped(late % 2 == 0 ? 3 : 0, 1 + late % 4);
+        add_unclipped(gap - 1);
+        wrap_target = serial % 256;
+        add_clipped(late % 2 == 0 ? 3 : 0, late);
+        add_unclipped(300);
+        drain();
+      end
+    end
+    $display("INFO %0d descriptor reads checked, held rewrite dropped at retirement %0d times, when served %0d times",
+             descriptor_reads, wrap_retired_drops, wrap_served_drops);
+    if (wrap_retired_drops == 0) begin
+      fail("no rewrite of the second clipped triangle was still held at its retirement");
+    end
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -886,6 +1173,7 @@ module order_tb;
       cache[s]           = '0;
       last_vtx_cycle[s]  = -10;
       last_read_cycle[s] = -10;
+      clip_latency_of[s] = -1;
     end
 
     rst = 1'b1;
@@ -923,6 +1211,10 @@ module order_tb;
         run_sparse_clips();
       end
       "shared":      run_shared();
+      "ordering_tag_copy":         run_tag_copy();
+      "ordering_slot_reservation": run_slot_reservation();
+      "ordering_read_forward":     run_read_forward();
+      "ordering_rewrite_wrap":     run_rewrite_wrap();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
