@@ -35,39 +35,70 @@ module csu_classifier
          | (a_negative & b_negative & b_below_a);
   endfunction
 
-  function automatic logic [5:0] plane_outside(input logic [31:0] x, input logic [31:0] y,
-                                               input logic [31:0] z, input logic [31:0] w);
-    logic [30:0] x_magnitude;
-    logic [30:0] y_magnitude;
-    logic [30:0] z_magnitude;
-    logic [30:0] w_magnitude;
-    logic        x_negative;
-    logic        y_negative;
-    logic        z_negative;
-    logic        w_negative;
-    logic        minus_w_negative;
+  // Unsigned order of two raw magnitude fields as {a above b, a below b}.
+  // Built as a tree of bit pairs because a plain compare became a ripple.
+  function automatic logic [1:0] field_order(input logic [30:0] a, input logic [30:0] b);
+    logic [31:0] above;
+    logic [31:0] below;
 
-    x_magnitude = (x[30:23] == 8'd0) ? 31'd0 : x[30:0];
-    y_magnitude = (y[30:23] == 8'd0) ? 31'd0 : y[30:0];
-    z_magnitude = (z[30:23] == 8'd0) ? 31'd0 : z[30:0];
-    w_magnitude = (w[30:23] == 8'd0) ? 31'd0 : w[30:0];
-    x_negative  = x[31] & (x[30:23] != 8'd0);
-    y_negative  = y[31] & (y[30:23] != 8'd0);
-    z_negative  = z[31] & (z[30:23] != 8'd0);
-    w_negative  = w[31] & (w[30:23] != 8'd0);
-    minus_w_negative = ~w[31] & (w[30:23] != 8'd0);
+    above = {1'b0, a & ~b};
+    below = {1'b0, ~a & b};
+    for (int span = 1; span < 32; span = span * 2) begin
+      for (int i = 0; i < 32; i = i + 2 * span) begin
+        above[i] = above[i + span] | (~below[i + span] & above[i]);
+        below[i] = below[i + span] | (~above[i + span] & below[i]);
+      end
+    end
+    return {above[0], below[0]};
+  endfunction
+
+  // Magnitude a < b with zero exponents read as zero
+  function automatic logic magnitude_below(input logic a_zero, input logic b_zero,
+                                           input logic field_below);
+    return ~b_zero & (a_zero | field_below);
+  endfunction
+
+  // The coordinates come as sign and exponent fields, and order holds the
+  // field orders of (w, z), (x, w) and (y, w), low pair first.
+  function automatic logic [5:0] plane_outside(input logic [8:0] x, input logic [8:0] y,
+                                               input logic [8:0] z, input logic [8:0] w,
+                                               input logic [5:0] order);
+    logic x_zero;
+    logic y_zero;
+    logic z_zero;
+    logic w_zero;
+    logic x_negative;
+    logic y_negative;
+    logic z_negative;
+    logic w_negative;
+    logic minus_w_negative;
+
+    x_zero = (x[7:0] == 8'd0);
+    y_zero = (y[7:0] == 8'd0);
+    z_zero = (z[7:0] == 8'd0);
+    w_zero = (w[7:0] == 8'd0);
+    x_negative = x[8] & ~x_zero;
+    y_negative = y[8] & ~y_zero;
+    z_negative = z[8] & ~z_zero;
+    w_negative = w[8] & ~w_zero;
+    minus_w_negative = ~w[8] & ~w_zero;
 
     plane_outside[0] = z_negative;
     plane_outside[1] = less(w_negative, z_negative,
-                            w_magnitude < z_magnitude, z_magnitude < w_magnitude);
+                            magnitude_below(w_zero, z_zero, order[0]),
+                            magnitude_below(z_zero, w_zero, order[1]));
     plane_outside[2] = less(x_negative, minus_w_negative,
-                            x_magnitude < w_magnitude, w_magnitude < x_magnitude);
+                            magnitude_below(x_zero, w_zero, order[2]),
+                            magnitude_below(w_zero, x_zero, order[3]));
     plane_outside[3] = less(w_negative, x_negative,
-                            w_magnitude < x_magnitude, x_magnitude < w_magnitude);
+                            magnitude_below(w_zero, x_zero, order[3]),
+                            magnitude_below(x_zero, w_zero, order[2]));
     plane_outside[4] = less(y_negative, minus_w_negative,
-                            y_magnitude < w_magnitude, w_magnitude < y_magnitude);
+                            magnitude_below(y_zero, w_zero, order[4]),
+                            magnitude_below(w_zero, y_zero, order[5]));
     plane_outside[5] = less(w_negative, y_negative,
-                            w_magnitude < y_magnitude, y_magnitude < w_magnitude);
+                            magnitude_below(w_zero, y_zero, order[5]),
+                            magnitude_below(y_zero, w_zero, order[4]));
   endfunction
 
   // |c| <= Glo(g, w) with Glo = product * 2^(eg + ew - 14)
@@ -90,6 +121,31 @@ module csu_classifier
     end
     return (coordinate_exponent < glo_exponent)
          | ((coordinate_exponent == glo_exponent) & ({1'b1, c[22:0]} <= glo_significand));
+  endfunction
+
+  // dn8(g) * dn8(w) in radix-8 digits of dn8(w), from the odd multiples of dn8(g)
+  function automatic logic [15:0] guard_product(input logic [7:0] single, input logic [9:0] triple,
+                                                input logic [10:0] quintuple,
+                                                input logic [10:0] septuple,
+                                                input logic [6:0] w_fraction);
+    logic [7:0][10:0] multiple;
+    logic [15:0]      high;
+    logic [15:0]      middle;
+    logic [15:0]      low;
+
+    multiple[0] = 11'd0;
+    multiple[1] = {3'd0, single};
+    multiple[2] = {2'd0, single, 1'b0};
+    multiple[3] = {1'b0, triple};
+    multiple[4] = {1'b0, single, 2'b00};
+    multiple[5] = quintuple;
+    multiple[6] = {triple, 1'b0};
+    multiple[7] = septuple;
+
+    high   = {multiple[{2'b01, w_fraction[6]}][9:0], 6'd0};
+    middle = {2'd0, multiple[w_fraction[5:3]], 3'd0};
+    low    = {5'd0, multiple[w_fraction[2:0]]};
+    return high + middle + low;
   endfunction
 
   // ==========================================================================
@@ -131,12 +187,76 @@ module csu_classifier
   assign busy = fetch_valid | s1_valid | s2_valid | s3_valid;
 
   // ==========================================================================
-  // Stage 1: plane tests and guard-band products
+  // Stage 1: magnitude orders
   // ==========================================================================
-  logic [2:0]      nonfinite;
-  logic [2:0][5:0] outside;
+  // Only the field compares run here, behind the intake's select. Zero and
+  // sign rules are applied in stage 2 from the registered vertices.
+  logic [2:0][5:0] order;
+
+  for (genvar v = 0; v < 3; v++) begin : g_vertex_order
+    logic [30:0] x;
+    logic [30:0] y;
+    logic [30:0] z;
+    logic [30:0] w;
+
+    assign x = fetch_vtx[v*VTX_W +: 31];
+    assign y = fetch_vtx[v*VTX_W + 32 +: 31];
+    assign z = fetch_vtx[v*VTX_W + 64 +: 31];
+    assign w = fetch_vtx[v*VTX_W + 96 +: 31];
+
+    assign order[v][1:0] = field_order(w, z);
+    assign order[v][3:2] = field_order(x, w);
+    assign order[v][5:4] = field_order(y, w);
+  end
+
+  logic [3*VTX_W-1:0] s1_vtx;
+  logic [TAG_W-1:0]   s1_tag;
+  logic [2:0][5:0]    s1_order;
+
+  always_ff @(posedge clk) begin
+    if (s1_load) begin
+      s1_vtx   <= fetch_vtx;
+      s1_tag   <= fetch_tag;
+      s1_order <= order;
+    end
+  end
+
+  // ==========================================================================
+  // Stage 2: plane tests, reject and guard-band products
+  // ==========================================================================
+  // Guard-band terms per configuration
+  // They are taken every cycle, so a new configuration is in place one
+  // cycle after it arrives, before a triangle can reach stage 2.
+  logic [1:0][7:0]  guard_exponent;
+  logic [1:0][7:0]  guard_single;
+  logic [1:0][9:0]  guard_triple;
+  logic [1:0][10:0] guard_quintuple;
+  logic [1:0][10:0] guard_septuple;
+
+  for (genvar a = 0; a < 2; a++) begin : g_guard_axis
+    logic [31:0] factor;
+    logic [7:0]  significand;
+
+    assign factor      = (a == 0) ? cfg_gb_x : cfg_gb_y;
+    assign significand = {1'b1, factor[22:16]};
+
+    always_ff @(posedge clk) begin
+      guard_exponent[a]  <= factor[30:23];
+      guard_single[a]    <= significand;
+      guard_triple[a]    <= {1'b0, significand, 1'b0} + {2'd0, significand};
+      guard_quintuple[a] <= {1'b0, significand, 2'b00} + {3'd0, significand};
+      guard_septuple[a]  <= {significand, 3'b000} - {3'd0, significand};
+    end
+  end
+
+  logic [2:0]       nonfinite;
+  logic [2:0][5:0]  outside;
+  logic [2:0]       bounded;
   logic [2:0][15:0] product_x;
   logic [2:0][15:0] product_y;
+  logic [5:0]       all_outside;
+  logic             discard;
+  logic             reject;
 
   for (genvar v = 0; v < 3; v++) begin : g_vertex_tests
     logic [31:0] x;
@@ -144,85 +264,69 @@ module csu_classifier
     logic [31:0] z;
     logic [31:0] w;
 
-    assign x = fetch_vtx[v*VTX_W +: 32];
-    assign y = fetch_vtx[v*VTX_W + 32 +: 32];
-    assign z = fetch_vtx[v*VTX_W + 64 +: 32];
-    assign w = fetch_vtx[v*VTX_W + 96 +: 32];
+    assign x = s1_vtx[v*VTX_W +: 32];
+    assign y = s1_vtx[v*VTX_W + 32 +: 32];
+    assign z = s1_vtx[v*VTX_W + 64 +: 32];
+    assign w = s1_vtx[v*VTX_W + 96 +: 32];
 
     assign nonfinite[v] = (&x[30:23]) | (&y[30:23]) | (&z[30:23]) | (&w[30:23]);
 
-    assign outside[v] = plane_outside(x, y, z, w);
+    assign outside[v] = plane_outside(x[31:23], y[31:23], z[31:23], w[31:23], s1_order[v]);
+    assign bounded[v] = ~outside[v][0] & ~outside[v][1];
 
     // 8-bit significands of the guard-band factor and of w
-    assign product_x[v] = {1'b1, cfg_gb_x[22:16]} * {1'b1, w[22:16]};
-    assign product_y[v] = {1'b1, cfg_gb_y[22:16]} * {1'b1, w[22:16]};
+    assign product_x[v] = guard_product(guard_single[0], guard_triple[0], guard_quintuple[0],
+                                        guard_septuple[0], w[22:16]);
+    assign product_y[v] = guard_product(guard_single[1], guard_triple[1], guard_quintuple[1],
+                                        guard_septuple[1], w[22:16]);
   end
 
-  logic [3*VTX_W-1:0] s1_vtx;
-  logic [TAG_W-1:0]   s1_tag;
-  logic [2:0]         s1_nonfinite;
-  logic [2:0][5:0]    s1_outside;
-  logic [2:0][15:0]   s1_product_x;
-  logic [2:0][15:0]   s1_product_y;
+  assign all_outside = outside[0] & outside[1] & outside[2];
+  assign discard     = |nonfinite;
+  assign reject      = |all_outside;
+
+  logic [3*VTX_W-1:0] s2_vtx;
+  logic [TAG_W-1:0]   s2_tag;
+  logic [2:0]         s2_bounded;
+  logic [2:0][15:0]   s2_product_x;
+  logic [2:0][15:0]   s2_product_y;
 
   always_ff @(posedge clk) begin
-    if (s1_load) begin
-      s1_vtx       <= fetch_vtx;
-      s1_tag       <= fetch_tag;
-      s1_nonfinite <= nonfinite;
-      s1_outside   <= outside;
-      s1_product_x <= product_x;
-      s1_product_y <= product_y;
+    if (s2_load) begin
+      s2_vtx       <= s1_vtx;
+      s2_tag       <= s1_tag;
+      s2_keep      <= ~discard & ~reject;
+      s2_bounded   <= bounded;
+      s2_product_x <= product_x;
+      s2_product_y <= product_y;
     end
   end
 
   // ==========================================================================
-  // Stage 2: guard-band compares and decision
+  // Stage 3: guard-band compares and output register
   // ==========================================================================
   logic [2:0] surely_inside;
-  logic [5:0] all_outside;
-  logic       discard;
-  logic       reject;
   logic       accept;
 
   for (genvar v = 0; v < 3; v++) begin : g_vertex_accept
     logic within_x;
     logic within_y;
 
-    assign within_x = within_glo(s1_vtx[v*VTX_W +: 31], s1_vtx[v*VTX_W + 119 +: 9],
-                                 cfg_gb_x[30:23], s1_product_x[v]);
-    assign within_y = within_glo(s1_vtx[v*VTX_W + 32 +: 31], s1_vtx[v*VTX_W + 119 +: 9],
-                                 cfg_gb_y[30:23], s1_product_y[v]);
+    assign within_x = within_glo(s2_vtx[v*VTX_W +: 31], s2_vtx[v*VTX_W + 119 +: 9],
+                                 guard_exponent[0], s2_product_x[v]);
+    assign within_y = within_glo(s2_vtx[v*VTX_W + 32 +: 31], s2_vtx[v*VTX_W + 119 +: 9],
+                                 guard_exponent[1], s2_product_y[v]);
 
-    assign surely_inside[v] = ~s1_outside[v][0] & ~s1_outside[v][1] & within_x & within_y;
+    assign surely_inside[v] = s2_bounded[v] & within_x & within_y;
   end
 
-  assign all_outside = s1_outside[0] & s1_outside[1] & s1_outside[2];
-  assign discard     = |s1_nonfinite;
-  assign reject      = |all_outside;
-  assign accept      = &surely_inside;
+  assign accept = &surely_inside;
 
-  logic [3*VTX_W-1:0] s2_vtx;
-  logic [TAG_W-1:0]   s2_tag;
-  logic               s2_clip;
-
-  always_ff @(posedge clk) begin
-    if (s2_load) begin
-      s2_vtx  <= s1_vtx;
-      s2_tag  <= s1_tag;
-      s2_keep <= ~discard & ~reject;
-      s2_clip <= ~accept;
-    end
-  end
-
-  // ==========================================================================
-  // Stage 3: output register
-  // ==========================================================================
   always_ff @(posedge clk) begin
     if (s3_load) begin
       cls_vtx  <= s2_vtx;
       cls_tag  <= s2_tag;
-      cls_clip <= s2_clip;
+      cls_clip <= ~accept;
     end
   end
 
