@@ -117,8 +117,8 @@ module csu_output_queue #(
   // ==========================================================================
   // A packet that is not due when it arrives is stored, a culled one only
   // marked. Both are counted as backlog until retirement reaches them. The
-  // status bits and the count follow one cycle behind, so ras_ready does not
-  // reach them, and the slot just marked is compared directly.
+  // status bits and the count follow one cycle behind, and the slot just
+  // marked is compared directly.
   logic [127:0] stored;
   logic [127:0] culled;
   logic [7:0]   backlog;
@@ -136,8 +136,6 @@ module csu_output_queue #(
   logic        read_landing;
   logic        read_bank;
   logic        pop;
-  logic        roomy;
-  logic        tight;
   logic        room;
   logic        due;
   logic        take_stored;
@@ -149,12 +147,12 @@ module csu_output_queue #(
   logic        mark_go;
   logic        slot_step;
 
-  // Room for one more packet two edges on, counting the read in flight and
-  // the packet leaving now. ras_ready arrives late, so it only selects.
-  assign roomy = ~out_valid[1] & ~(out_valid[0] & read_landing);
-  assign tight = out_valid[1] ^ (out_valid[0] & read_landing);
-  assign pop   = ras_valid & ras_ready;
-  assign room  = roomy | (tight & pop);
+  // Room for a read is taken from registered state only, counting the read
+  // in flight, so that it holds whatever the rasterizer does in this cycle
+  // and the next. ras_ready arrives late, so it reaches only the output
+  // stage's own registers and clock enables, never a pool pin.
+  assign pop  = ras_valid & ras_ready;
+  assign room = ~out_valid[1] & ~(out_valid[0] & read_landing);
 
   assign due          = head_ready & ~head_empty & arrival & arrival_slot == head_slot;
   assign take_stored  = head_ready & ~head_empty
@@ -163,9 +161,9 @@ module csu_output_queue #(
                       & (culled[head_slot] | (mark_valid & ~mark_stored & mark_slot == head_slot));
   assign skip_arrival = due & arrival_cull;
 
-  // A packet that is due while a read lands is stored instead, so that at
-  // most one packet enters the output stage at an edge.
-  assign bypass   = due & ~arrival_cull & room & ~read_landing;
+  // A packet that is due while a read lands, or while the skid is taken, is
+  // stored instead, so that the packet entering at an edge always has a place.
+  assign bypass   = due & ~arrival_cull & ~out_valid[1] & ~read_landing;
   assign write_go = arrival & ~arrival_cull & ~bypass;
   assign mark_go  = arrival & arrival_cull & ~due;
 
