@@ -563,6 +563,48 @@ def case_bist():
     return mixed_stream(random.Random(109), MAIN_CONFIG, 400)
 
 
+# W_FLOOR far below the default, still a positive normal value
+CORNER_CONFIG = m.make_config(**dict(CLIP_CONFIG, w_floor=bits(2.0 ** -125)))
+
+
+def tiny_w_triangle(rng, config, exponent):
+    """Unclipped triangle whose w values have the given exponent field."""
+    while True:
+        w = [2.0 ** (exponent - 127) * rng.uniform(1.0, 1.99) for _ in range(3)]
+        cx = rng.uniform(-0.8, 0.8)
+        cy = rng.uniform(-0.8, 0.8)
+        tri = [vertex_from_ndc(cx + rng.uniform(-0.1, 0.1), cy + rng.uniform(-0.1, 0.1),
+                               rng.uniform(0.2, 0.8), wk) for wk in w]
+        if m.classify(tri, config) == m.ACCEPT:
+            return tri
+
+
+def case_corner():
+    rng = random.Random(110)
+    stream = Stream(rng)
+    config = CORNER_CONFIG
+
+    # w exponent fields around the floor's (2)
+    for exponent in (1, 2, 3, 4, 4, 4, 5, 6, 8, 12, 20, 36, 68):
+        stream.fresh(tiny_w_triangle(rng, config, exponent))
+
+    # positions of the flood, every triangle in three banks
+    flood = []
+    for k in range(32):
+        slots = [512 + 12 * k + 4 * j + (k + j) % 4 for j in range(3)]
+        for slot, v in zip(slots, unclipped_triangle(rng, config)):
+            stream.write(v, slot)
+        flood.append(slots)
+
+    # unclipped triangles queued behind each nine-vertex polygon
+    stream.next_slot = 0
+    for block in range(6):
+        stream.fresh(nine_vertex_triangle(rng, config))
+        for k in range(160):
+            stream.triangle(flood[(block * 7 + k) % len(flood)])
+    return stream
+
+
 CASES = (
     ("throughput", case_throughput, MAIN_CONFIG, None,
      "Unclipped grid triangles, each in three banks, all positions loaded first."),
@@ -590,6 +632,10 @@ CASES = (
     ("bist", case_bist, MAIN_CONFIG, None,
      "Plain mixed stream that writes every slot it reads, for runs around a "
      "memory test."),
+    ("corner", case_corner, CORNER_CONFIG, None,
+     "Unclipped triangles with w just above and below a W_FLOOR of 2^-125, "
+     "then nine-vertex clipped triangles, each followed by 160 unclipped "
+     "ones from preloaded slots that queue in the packet pool behind it."),
 )
 
 
