@@ -101,26 +101,58 @@ module csu_classifier
                             magnitude_below(y_zero, w_zero, order[4]));
   endfunction
 
-  // |c| <= Glo(g, w) with Glo = product * 2^(eg + ew - 14)
-  function automatic logic within_glo(input logic [30:0] c, input logic [8:0] w_sign_exponent,
-                                      input logic [7:0] g_exponent, input logic [15:0] product);
-    logic [23:0] glo_significand;
-    logic [9:0]  coordinate_exponent;
-    logic [9:0]  glo_exponent;
+  // Unsigned a <= b as a tree of bit pairs
+  function automatic logic at_most(input logic [15:0] a, input logic [15:0] b);
+    logic [15:0] above;
+    logic [15:0] below;
 
-    // Both sides are brought to 24-bit significands with the top bit set.
-    glo_significand     = product[15] ? {product, 8'd0} : {product[14:0], 9'd0};
-    coordinate_exponent = {2'b00, c[30:23]} + 10'd126 + {9'd0, ~product[15]};
-    glo_exponent        = {2'b00, g_exponent} + {2'b00, w_sign_exponent[7:0]};
+    above = a & ~b;
+    below = ~a & b;
+    for (int span = 1; span < 16; span = span * 2) begin
+      for (int i = 0; i < 16; i = i + 2 * span) begin
+        above[i] = above[i + span] | (~below[i + span] & above[i]);
+        below[i] = below[i + span] | (~above[i + span] & below[i]);
+      end
+    end
+    return ~above[0];
+  endfunction
 
-    if (c[30:23] == 8'd0) begin
-      return 1'b1;
+  // |c| <= Glo(g, w) with Glo = product * 2^(eg + ew - 14) is split over two
+  // stages. Stage 2 decides the exponent side for both positions of the
+  // product's leading one, as {tie, clear} for bit 15 set and then clear,
+  // and stage 3 compares the significands.
+  function automatic logic [3:0] glo_exponent_order(input logic [30:0] c,
+                                                    input logic [8:0] w_sign_exponent,
+                                                    input logic [7:0] g_exponent);
+    logic        coordinate_zero;
+    logic        w_usable;
+    logic [10:0] margin;
+
+    // margin = (eg + ew) - (ec + 126), against 0 or 1 for the spare bit
+    coordinate_zero = (c[30:23] == 8'd0);
+    w_usable        = (w_sign_exponent[7:0] != 8'd0) & ~w_sign_exponent[8];
+    margin          = {3'd0, g_exponent} + {3'd0, w_sign_exponent[7:0]}
+                    - {3'd0, c[30:23]} - 11'd126;
+
+    glo_exponent_order[0] = coordinate_zero | (w_usable & ~margin[10] & (margin != 11'd0));
+    glo_exponent_order[1] = ~coordinate_zero & w_usable & (margin == 11'd0);
+    glo_exponent_order[2] = coordinate_zero
+                          | (w_usable & ~margin[10] & (margin[9:1] != 9'd0));
+    glo_exponent_order[3] = ~coordinate_zero & w_usable & (margin == 11'd1);
+  endfunction
+
+  // Both sides as 24-bit significands, the lost coordinate bits kept sticky
+  function automatic logic within_glo(input logic [22:0] c_fraction, input logic [15:0] product,
+                                      input logic [3:0] exponent_order);
+    logic high_within;
+    logic low_within;
+
+    high_within = at_most({c_fraction[22:8], |c_fraction[7:0]}, {product[14:0], 1'b0});
+    low_within  = at_most({1'b1, c_fraction[22:9], |c_fraction[8:0]}, {product[14:0], 1'b0});
+    if (product[15]) begin
+      return exponent_order[0] | (exponent_order[1] & high_within);
     end
-    if (w_sign_exponent[7:0] == 8'd0 || w_sign_exponent[8]) begin
-      return 1'b0;
-    end
-    return (coordinate_exponent < glo_exponent)
-         | ((coordinate_exponent == glo_exponent) & ({1'b1, c[22:0]} <= glo_significand));
+    return exponent_order[2] | (exponent_order[3] & low_within);
   endfunction
 
   // dn8(g) * dn8(w) in radix-8 digits of dn8(w), from the odd multiples of dn8(g)
@@ -252,6 +284,8 @@ module csu_classifier
   logic [2:0]       nonfinite;
   logic [2:0][5:0]  outside;
   logic [2:0]       bounded;
+  logic [2:0][3:0]  glo_order_x;
+  logic [2:0][3:0]  glo_order_y;
   logic [2:0][15:0] product_x;
   logic [2:0][15:0] product_y;
   logic [5:0]       all_outside;
@@ -274,6 +308,12 @@ module csu_classifier
     assign outside[v] = plane_outside(x[31:23], y[31:23], z[31:23], w[31:23], s1_order[v]);
     assign bounded[v] = ~outside[v][0] & ~outside[v][1];
 
+    // A vertex off the near or far plane is never inside.
+    assign glo_order_x[v] = bounded[v] ? glo_exponent_order(x[30:0], w[31:23], guard_exponent[0])
+                                       : 4'd0;
+    assign glo_order_y[v] = bounded[v] ? glo_exponent_order(y[30:0], w[31:23], guard_exponent[1])
+                                       : 4'd0;
+
     // 8-bit significands of the guard-band factor and of w
     assign product_x[v] = guard_product(guard_single[0], guard_triple[0], guard_quintuple[0],
                                         guard_septuple[0], w[22:16]);
@@ -287,23 +327,25 @@ module csu_classifier
 
   logic [3*VTX_W-1:0] s2_vtx;
   logic [TAG_W-1:0]   s2_tag;
-  logic [2:0]         s2_bounded;
+  logic [2:0][3:0]    s2_glo_order_x;
+  logic [2:0][3:0]    s2_glo_order_y;
   logic [2:0][15:0]   s2_product_x;
   logic [2:0][15:0]   s2_product_y;
 
   always_ff @(posedge clk) begin
     if (s2_load) begin
-      s2_vtx       <= s1_vtx;
-      s2_tag       <= s1_tag;
-      s2_keep      <= ~discard & ~reject;
-      s2_bounded   <= bounded;
-      s2_product_x <= product_x;
-      s2_product_y <= product_y;
+      s2_vtx         <= s1_vtx;
+      s2_tag         <= s1_tag;
+      s2_keep        <= ~discard & ~reject;
+      s2_glo_order_x <= glo_order_x;
+      s2_glo_order_y <= glo_order_y;
+      s2_product_x   <= product_x;
+      s2_product_y   <= product_y;
     end
   end
 
   // ==========================================================================
-  // Stage 3: guard-band compares and output register
+  // Stage 3: significand compares and output register
   // ==========================================================================
   logic [2:0] surely_inside;
   logic       accept;
@@ -312,12 +354,10 @@ module csu_classifier
     logic within_x;
     logic within_y;
 
-    assign within_x = within_glo(s2_vtx[v*VTX_W +: 31], s2_vtx[v*VTX_W + 119 +: 9],
-                                 guard_exponent[0], s2_product_x[v]);
-    assign within_y = within_glo(s2_vtx[v*VTX_W + 32 +: 31], s2_vtx[v*VTX_W + 119 +: 9],
-                                 guard_exponent[1], s2_product_y[v]);
+    assign within_x = within_glo(s2_vtx[v*VTX_W +: 23], s2_product_x[v], s2_glo_order_x[v]);
+    assign within_y = within_glo(s2_vtx[v*VTX_W + 32 +: 23], s2_product_y[v], s2_glo_order_y[v]);
 
-    assign surely_inside[v] = s2_bounded[v] & within_x & within_y;
+    assign surely_inside[v] = within_x & within_y;
   end
 
   assign accept = &surely_inside;

@@ -388,15 +388,26 @@ module csu_clip_datapath
   end
 
   // The one operand that is not a register: the product at 17, z at 22.
+  // Its select has a register of its own so that the shared job_at[17]
+  // stays off the adder inputs.
   logic [31:0] z_operand;
+  logic        mixed_takes_product;
 
   always_ff @(posedge gclk_at_21) begin
     z_operand <= position_1[95:64];
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mixed_takes_product <= 1'b0;
+    end else begin
+      mixed_takes_product <= job_at[16];
+    end
+  end
+
   logic [31:0] mixed_operand;
 
-  assign mixed_operand = job_at[17] ? product_result[2] : z_operand;
+  assign mixed_operand = mixed_takes_product ? product_result[2] : z_operand;
 
   csu_clock_gate u_sum_gate_0 (.clk(clk), .en(job_at[16] | job_at[17]), .test_en(test_en), .gclk(sum_gclk[0]));
   csu_clock_gate u_sum_gate_1 (.clk(clk), .en(job_at[16] | job_at[17]), .test_en(test_en), .gclk(sum_gclk[1]));
@@ -437,7 +448,7 @@ module csu_clip_datapath
       .stage_en (stage_en),
       .a        (operand_a),
       .b        (operand_b),
-      .subtract ((u == 4) || (u == 2 && !job_at[17])),
+      .subtract ((u == 4) || (u == 2 && !mixed_takes_product)),
       .result   (sum_result[u])
     );
   end
