@@ -145,43 +145,61 @@ module csu_setup_edge
   // Cross products, one edge per cycle
   // ==========================================================================
   // edge 2 in T_XY + 1, edge 1 in T_XY + 2, edge 0 in T_XY + 3
-  logic [1:0]  left_edge;
-  logic [1:0]  right_edge;
+  logic [1:0]  left_x_edge;
+  logic [1:0]  left_y_edge;
+  logic [1:0]  right_x_edge;
+  logic [1:0]  right_y_edge;
   logic [23:0] left_x;
   logic [23:0] left_y;
   logic [23:0] right_x;
   logic [23:0] right_y;
 
-  // Each multiplier has its own copy of the edge stages, so that a select
-  // drives the operands of one multiplier only. The copies need no reset
-  // because the product clock stays off until a triangle is in the stage.
+  // Each operand has its own copy of the edge stages, so that a select
+  // drives one operand only. The copies need no reset because the product
+  // clock stays off until a triangle is in the stage.
   always_ff @(posedge clk) begin
-    left_edge  <= tri_stage[T_XY +: 2];
-    right_edge <= tri_stage[T_XY +: 2];
+    left_x_edge  <= tri_stage[T_XY +: 2];
+    left_y_edge  <= tri_stage[T_XY +: 2];
+    right_x_edge <= tri_stage[T_XY +: 2];
+    right_y_edge <= tri_stage[T_XY +: 2];
   end
 
   always_comb begin
-    if (left_edge[0]) begin
+    if (left_x_edge[0]) begin
       left_x = x0_early;
-      left_y = screen_y;
-    end else if (left_edge[1]) begin
+    end else if (left_x_edge[1]) begin
       left_x = screen_x;
-      left_y = y0_early;
     end else begin
       left_x = x1_early;
+    end
+  end
+
+  always_comb begin
+    if (left_y_edge[0]) begin
+      left_y = screen_y;
+    end else if (left_y_edge[1]) begin
+      left_y = y0_early;
+    end else begin
       left_y = y2_early;
     end
   end
 
   always_comb begin
-    if (right_edge[0]) begin
+    if (right_x_edge[0]) begin
       right_x = screen_x;
-      right_y = y0_early;
-    end else if (right_edge[1]) begin
+    end else if (right_x_edge[1]) begin
       right_x = x0_early;
-      right_y = screen_y;
     end else begin
       right_x = x2_early;
+    end
+  end
+
+  always_comb begin
+    if (right_y_edge[0]) begin
+      right_y = y0_early;
+    end else if (right_y_edge[1]) begin
+      right_y = screen_y;
+    end else begin
       right_y = y1_early;
     end
   end

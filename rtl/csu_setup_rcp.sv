@@ -20,15 +20,29 @@ module csu_setup_rcp
   localparam int DIGITS = 25;
   localparam int PASSES = 3;
 
+  // Estimate of the next step for each digit, as in csu_fp_rcp
+  function automatic logic [3:0] next_estimate(logic [26:0] sum, logic [26:0] carry,
+                                               logic [26:0] addend);
+    logic [3:0] sum_top;
+    logic [3:0] carry_top;
+
+    sum_top   = sum[24:21] ^ carry[24:21] ^ addend[25:22];
+    carry_top = (sum[23:20] & carry[23:20])
+              | (sum[23:20] & addend[24:21])
+              | (carry[23:20] & addend[24:21]);
+    return sum_top + carry_top;
+  endfunction
+
   // ==========================================================================
   // Digit stages
   // ==========================================================================
   for (genvar s = 0; s < 2; s++) begin : g_stage
     logic              gclk;
-    logic              load;
+    logic              again;
     logic [22:0]       fraction_in;
     logic [26:0]       sum_in;
     logic [26:0]       carry_in;
+    logic [3:0]        estimate_in;
     logic [DIGITS-1:0] plus_in;
     logic [DIGITS-1:0] minus_in;
     logic [8:0]        exponent_in;
@@ -37,19 +51,27 @@ module csu_setup_rcp
 
     logic [26:0]       sum_next;
     logic [26:0]       carry_next;
+    logic [3:0]        estimate_next;
     logic [DIGITS-1:0] plus_next;
     logic [DIGITS-1:0] minus_next;
 
     logic [22:0]       fraction;
     logic [26:0]       rem_sum;
     logic [26:0]       rem_carry;
+    logic [3:0]        estimate;
     logic [DIGITS-1:0] digit_plus;
     logic [DIGITS-1:0] digit_minus;
     logic [8:0]        exponent;
     logic              sign;
     logic              operand_zero;
 
-    assign load = stage_en[PASSES * s];
+    // The stage takes its own state in its second and third pass. That
+    // select comes from a register of its own, since the shared stage bits
+    // arrive late at the wide operand select. Operands are three cycles
+    // apart, so the register is clear in every first pass.
+    always_ff @(posedge clk) begin
+      again <= |stage_en[PASSES * s +: PASSES - 1];
+    end
 
     csu_clock_gate u_gate (
       .clk     (clk),
@@ -61,10 +83,11 @@ module csu_setup_rcp
     if (s == 0) begin : g_operand
       // remainder 1 - d as ~d plus 1 + 2^-24
       always_comb begin
-        if (load) begin
+        if (!again) begin
           fraction_in = a[22:0];
           sum_in      = ~{4'b0001, a[22:0]};
           carry_in    = 27'h100_0001;
+          estimate_in = sum_in[25:22] + carry_in[25:22];
           plus_in     = {{(DIGITS - 1){1'b0}}, 1'b1};
           minus_in    = '0;
           exponent_in = 9'd253 - {1'b0, a[30:23]};
@@ -74,6 +97,7 @@ module csu_setup_rcp
           fraction_in = fraction;
           sum_in      = rem_sum;
           carry_in    = rem_carry;
+          estimate_in = estimate;
           plus_in     = digit_plus;
           minus_in    = digit_minus;
           exponent_in = exponent;
@@ -83,10 +107,11 @@ module csu_setup_rcp
       end
     end else begin : g_chain
       always_comb begin
-        if (load) begin
+        if (!again) begin
           fraction_in = g_stage[0].fraction;
           sum_in      = g_stage[0].rem_sum;
           carry_in    = g_stage[0].rem_carry;
+          estimate_in = g_stage[0].estimate;
           plus_in     = g_stage[0].digit_plus;
           minus_in    = g_stage[0].digit_minus;
           exponent_in = g_stage[0].exponent;
@@ -96,6 +121,7 @@ module csu_setup_rcp
           fraction_in = fraction;
           sum_in      = rem_sum;
           carry_in    = rem_carry;
+          estimate_in = estimate;
           plus_in     = digit_plus;
           minus_in    = digit_minus;
           exponent_in = exponent;
@@ -111,39 +137,47 @@ module csu_setup_rcp
       logic [26:0] sum_shift;
       logic [26:0] carry_shift;
       logic [26:0] addend;
-      logic [3:0]  estimate;
+      logic [3:0]  estimate_plus;
+      logic [3:0]  estimate_zero;
+      logic [3:0]  estimate_minus;
       logic        plus;
       logic        minus;
 
-      divisor    = {4'b0001, fraction_in};
-      sum_next   = sum_in;
-      carry_next = carry_in;
-      plus_next  = plus_in;
-      minus_next = minus_in;
+      divisor       = {4'b0001, fraction_in};
+      sum_next      = sum_in;
+      carry_next    = carry_in;
+      estimate_next = estimate_in;
+      plus_next     = plus_in;
+      minus_next    = minus_in;
 
       for (int i = 0; i < STEPS; i++) begin
-        sum_shift   = {sum_next[25:0], 1'b0};
-        carry_shift = {carry_next[25:0], 1'b0};
-        estimate    = sum_shift[26:23] + carry_shift[26:23];
+        estimate_plus  = next_estimate(sum_next, carry_next, ~divisor);
+        estimate_zero  = next_estimate(sum_next, carry_next, '0);
+        estimate_minus = next_estimate(sum_next, carry_next, divisor);
 
         // digit +1 from 0 up, 0 at -1/2, -1 below
-        plus  = ~estimate[3];
-        minus = estimate[3] & (estimate != 4'b1111);
+        plus  = ~estimate_next[3];
+        minus = estimate_next[3] & (estimate_next != 4'b1111);
 
         if (plus) begin
-          addend = ~divisor;
+          addend        = ~divisor;
+          estimate_next = estimate_plus;
         end else if (minus) begin
-          addend = divisor;
+          addend        = divisor;
+          estimate_next = estimate_minus;
         end else begin
-          addend = '0;
+          addend        = '0;
+          estimate_next = estimate_zero;
         end
 
-        sum_next   = sum_shift ^ carry_shift ^ addend;
-        carry_next = {(sum_shift[25:0] & carry_shift[25:0])
-                      | (sum_shift[25:0] & addend[25:0])
-                      | (carry_shift[25:0] & addend[25:0]), plus};
-        plus_next  = {plus_next[DIGITS-2:0], plus};
-        minus_next = {minus_next[DIGITS-2:0], minus};
+        sum_shift   = {sum_next[25:0], 1'b0};
+        carry_shift = {carry_next[25:0], 1'b0};
+        sum_next    = sum_shift ^ carry_shift ^ addend;
+        carry_next  = {(sum_shift[25:0] & carry_shift[25:0])
+                       | (sum_shift[25:0] & addend[25:0])
+                       | (carry_shift[25:0] & addend[25:0]), plus};
+        plus_next   = {plus_next[DIGITS-2:0], plus};
+        minus_next  = {minus_next[DIGITS-2:0], minus};
       end
     end
 
@@ -151,6 +185,7 @@ module csu_setup_rcp
       fraction     <= fraction_in;
       rem_sum      <= sum_next;
       rem_carry    <= carry_next;
+      estimate     <= estimate_next;
       digit_plus   <= plus_next;
       digit_minus  <= minus_next;
       exponent     <= exponent_in;
