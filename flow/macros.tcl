@@ -32,7 +32,25 @@ proc master_size {group} {
   list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
 }
 
+# The pin edge is set to a fixed phase of the 36 nm M3 grid, so that no M3
+# track falls inside the 24 nm pin stubs. A register file mirrored with a
+# track inside its pins left 359 router violations along that edge.
 proc place_sram {inst x y orient} {
+  set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+  set pitch 36
+  if {$orient eq "MY"} {
+    set edge  [expr {round(($x + $width) * 1000)}]
+    set phase 4
+  } else {
+    set edge  [expr {round($x * 1000)}]
+    set phase 14
+  }
+  set edge [expr {$edge - (($edge - $phase) % $pitch)}]
+  if {$orient eq "MY"} {
+    set x [expr {$edge / 1000.0 - $width}]
+  } else {
+    set x [expr {$edge / 1000.0}]
+  }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
 }
