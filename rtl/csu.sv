@@ -376,6 +376,9 @@ module csu
   logic [PIPES*SLOT_W-1:0] pkt_slot;
   logic [PIPES-1:0]        pkt_cull;
   logic [PIPES*PKT_W-1:0]  pkt_data;
+  logic [PIPES-1:0]        pkt_next_valid;
+  logic [PIPES*SLOT_W-1:0] pkt_next_slot;
+  logic [PIPES-1:0]        pkt_next_cull;
 
   // reorder, output queue and admission
   logic               slot_free;
@@ -530,6 +533,9 @@ module csu
       .pkt_slot        (pkt_slot[p*SLOT_W +: SLOT_W]),
       .pkt_cull        (pkt_cull[p]),
       .pkt_data        (pkt_data[p*PKT_W +: PKT_W]),
+      .pkt_next_valid  (pkt_next_valid[p]),
+      .pkt_next_slot   (pkt_next_slot[p*SLOT_W +: SLOT_W]),
+      .pkt_next_cull   (pkt_next_cull[p]),
       .busy            (pipe_busy[p])
     );
   end
@@ -543,6 +549,9 @@ module csu
     .pkt_slot         (pkt_slot),
     .pkt_cull         (pkt_cull),
     .pkt_data         (pkt_data),
+    .pkt_next_valid   (pkt_next_valid),
+    .pkt_next_slot    (pkt_next_slot),
+    .pkt_next_cull    (pkt_next_cull),
     .slot_free        (slot_free),
     .slot_free_id     (slot_free_id),
     .retire_rd        (retire_rd),

@@ -19,7 +19,13 @@ module csu_oq_descriptors (
   output logic        head_valid,
   output logic [53:0] head_desc,
   input  logic        head_done,
-  output logic [8:0]  retire_ptr
+  output logic [8:0]  retire_ptr,
+
+  // head at the next edge, kept or shifted
+  output logic        keep_valid,
+  output logic [53:0] keep_desc,
+  output logic        shift_valid,
+  output logic [53:0] shift_desc
 );
 
   // Entry 0 is the descriptor being retired. Four entries cover the read
@@ -88,5 +94,11 @@ module csu_oq_descriptors (
 
   assign head_valid = count != 3'd0;
   assign head_desc  = entry[0];
+
+  // next head
+  assign keep_valid  = count != 3'd0 | retire_valid;
+  assign keep_desc   = count != 3'd0 ? patched[0] : arriving;
+  assign shift_valid = count > 3'd1 | retire_valid;
+  assign shift_desc  = count > 3'd1 ? patched[1] : arriving;
 
 endmodule

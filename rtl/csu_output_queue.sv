@@ -14,6 +14,9 @@ module csu_output_queue #(
   input  logic [PIPE_COUNT*csu_pkg::SLOT_W-1:0] pkt_slot,
   input  logic [PIPE_COUNT-1:0]            pkt_cull,
   input  logic [PIPE_COUNT*csu_pkg::PKT_W-1:0]  pkt_data,
+  input  logic [PIPE_COUNT-1:0]            pkt_next_valid,
+  input  logic [PIPE_COUNT*csu_pkg::SLOT_W-1:0] pkt_next_slot,
+  input  logic [PIPE_COUNT-1:0]            pkt_next_cull,
 
   // reorder
   output logic                             slot_free,
@@ -53,6 +56,24 @@ module csu_output_queue #(
   localparam logic [1:0] KIND_CLIPPED = 2'd1;
   localparam logic [1:0] KIND_FANNED  = 2'd2;
 
+  // bits of the packet steered by one copy of each select register
+  localparam int GROUP_W = 64;
+  localparam int GROUPS  = PKT_W / GROUP_W;
+
+  function automatic logic [SLOT_W-1:0] slot_at(logic [53:0] desc, logic [2:0] index);
+    slot_at = '0;
+    for (int i = 0; i < 7; i++) begin
+      if (index == 3'(i)) begin
+        slot_at = desc[5 + 7*i +: 7];
+      end
+    end
+  endfunction
+
+  function automatic logic slot_due(logic valid, logic [53:0] desc, logic [2:0] index,
+                                    logic [SLOT_W-1:0] slot);
+    slot_due = valid & desc[1:0] != KIND_CLIPPED & desc[4:2] != 3'd0 & slot_at(desc, index) == slot;
+  endfunction
+
   // ==========================================================================
   // Packet from the pipes
   // ==========================================================================
@@ -60,19 +81,45 @@ module csu_output_queue #(
   logic [SLOT_W-1:0] arrival_slot;
   logic              arrival_cull;
   logic [PKT_W-1:0]  arrival_data;
+  logic              upcoming;
+  logic [SLOT_W-1:0] upcoming_slot;
+  logic              upcoming_cull;
 
-  always_comb begin
-    arrival_slot = '0;
-    arrival_cull = 1'b0;
-    arrival_data = '0;
+  // Data is taken from a pipe by its own registered valid, one copy per
+  // group of bits, so that no pipe output fans out to the whole packet.
+  logic [GROUPS-1:0] select_pipe [PIPE_COUNT];
+
+  always_ff @(posedge clk) begin
     for (int p = 0; p < PIPE_COUNT; p++) begin
-      arrival_slot = arrival_slot | (pkt_valid[p] ? pkt_slot[p*SLOT_W +: SLOT_W] : '0);
-      arrival_cull = arrival_cull | (pkt_valid[p] & pkt_cull[p]);
-      arrival_data = arrival_data | ({PKT_W{pkt_valid[p]}} & pkt_data[p*PKT_W +: PKT_W]);
+      if (rst) begin
+        select_pipe[p] <= '0;
+      end else begin
+        select_pipe[p] <= {GROUPS{pkt_next_valid[p]}};
+      end
     end
   end
 
-  assign arrival = pkt_valid != '0;
+  always_comb begin
+    arrival_slot  = '0;
+    arrival_cull  = 1'b0;
+    arrival_data  = '0;
+    upcoming_slot = '0;
+    upcoming_cull = 1'b0;
+    for (int p = 0; p < PIPE_COUNT; p++) begin
+      arrival_slot  = arrival_slot | (pkt_valid[p] ? pkt_slot[p*SLOT_W +: SLOT_W] : '0);
+      arrival_cull  = arrival_cull | (pkt_valid[p] & pkt_cull[p]);
+      upcoming_slot = upcoming_slot | (pkt_next_valid[p] ? pkt_next_slot[p*SLOT_W +: SLOT_W] : '0);
+      upcoming_cull = upcoming_cull | (pkt_next_valid[p] & pkt_next_cull[p]);
+      for (int g = 0; g < GROUPS; g++) begin
+        arrival_data[g*GROUP_W +: GROUP_W] = arrival_data[g*GROUP_W +: GROUP_W]
+                                           | ({GROUP_W{select_pipe[p][g]}}
+                                              & pkt_data[p*PKT_W + g*GROUP_W +: GROUP_W]);
+      end
+    end
+  end
+
+  assign arrival  = pkt_valid != '0;
+  assign upcoming = pkt_next_valid != '0;
 
   // ==========================================================================
   // Descriptors
@@ -83,6 +130,10 @@ module csu_output_queue #(
   logic [2:0]  head_index;
   logic [1:0]  head_kind;
   logic [2:0]  head_count;
+  logic        keep_valid;
+  logic [53:0] keep_desc;
+  logic        shift_valid;
+  logic [53:0] shift_desc;
   logic        head_ready;
   logic        head_empty;
   logic [6:0]  head_slot;
@@ -102,14 +153,18 @@ module csu_output_queue #(
     .head_valid       (head_valid),
     .head_desc        (head_desc),
     .head_done        (head_done),
-    .retire_ptr       (retire_ptr)
+    .retire_ptr       (retire_ptr),
+    .keep_valid       (keep_valid),
+    .keep_desc        (keep_desc),
+    .shift_valid      (shift_valid),
+    .shift_desc       (shift_desc)
   );
 
   assign head_kind  = head_desc[1:0];
   assign head_count = head_desc[4:2];
   assign head_ready = head_valid & head_kind != KIND_CLIPPED;
   assign head_empty = head_ready & head_count == 3'd0;
-  assign head_slot  = head_desc[5 + 7*head_index +: 7];
+  assign head_slot  = slot_at(head_desc, head_index);
   assign head_last  = head_index + 3'd1 == head_count;
 
   // ==========================================================================
@@ -134,7 +189,6 @@ module csu_output_queue #(
   logic [1:0]  out_valid;
   logic [1:0]  out_closed;
   logic        read_landing;
-  logic        read_bank;
   logic        pop;
   logic        room;
   logic        due;
@@ -142,6 +196,11 @@ module csu_output_queue #(
   logic        take_culled;
   logic        skip_arrival;
   logic        bypass;
+  logic        bypass_due;
+  logic        due_next;
+  logic        keep_due;
+  logic        step_due;
+  logic        shift_due;
   logic        read_go;
   logic        write_go;
   logic        mark_go;
@@ -154,7 +213,24 @@ module csu_output_queue #(
   assign pop  = ras_valid & ras_ready;
   assign room = ~out_valid[1] & ~(out_valid[0] & read_landing);
 
-  assign due          = head_ready & ~head_empty & arrival & arrival_slot == head_slot;
+  // Whether the packet due at the next edge arrives with it is known a cycle
+  // ahead, for each way the head can move at that edge. Due and the bypass
+  // are registered, which keeps the arrival out of the wide selects.
+  assign keep_due  = slot_due(keep_valid, keep_desc, head_index, upcoming_slot);
+  assign step_due  = slot_due(keep_valid, keep_desc, head_index + 3'd1, upcoming_slot);
+  assign shift_due = slot_due(shift_valid, shift_desc, 3'd0, upcoming_slot);
+  assign due_next  = upcoming & (head_done ? shift_due : slot_step ? step_due : keep_due);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      due        <= 1'b0;
+      bypass_due <= 1'b0;
+    end else begin
+      due        <= due_next;
+      bypass_due <= due_next & ~upcoming_cull & ~read_go;
+    end
+  end
+
   assign take_stored  = head_ready & ~head_empty
                       & (stored[head_slot] | (mark_valid & mark_stored & mark_slot == head_slot));
   assign take_culled  = head_ready & ~head_empty
@@ -163,7 +239,7 @@ module csu_output_queue #(
 
   // A packet that is due while a read lands, or while the skid is taken, is
   // stored instead, so that the packet entering at an edge always has a place.
-  assign bypass   = due & ~arrival_cull & ~out_valid[1] & ~read_landing;
+  assign bypass   = bypass_due & ~out_valid[1];
   assign write_go = arrival & ~arrival_cull & ~bypass;
   assign mark_go  = arrival & arrival_cull & ~due;
 
@@ -248,8 +324,21 @@ module csu_output_queue #(
     end
   end
 
+  // select copies
+  logic [GROUPS-1:0] select_bank0;
+  logic [GROUPS-1:0] select_bank1;
+  logic [GROUPS-1:0] select_bypass;
+
   always_ff @(posedge clk) begin
-    read_bank <= head_slot[0];
+    if (rst) begin
+      select_bank0  <= '0;
+      select_bank1  <= '0;
+      select_bypass <= '0;
+    end else begin
+      select_bank0  <= {GROUPS{read_go & ~head_slot[0]}};
+      select_bank1  <= {GROUPS{read_go &  head_slot[0]}};
+      select_bypass <= {GROUPS{due_next & ~upcoming_cull & ~read_go}};
+    end
   end
 
   // ==========================================================================
@@ -276,9 +365,16 @@ module csu_output_queue #(
 
   assign incoming_valid  = read_landing | bypass;
   assign incoming_closed = (read_landing ? read_closed : 1'b0) | head_done;
-  assign incoming        = ({PKT_W{read_landing & ~read_bank}} & pq_rdata[0 +: PKT_W])
-                         | ({PKT_W{read_landing &  read_bank}} & pq_rdata[PKT_W +: PKT_W])
-                         | ({PKT_W{bypass}} & arrival_data);
+
+  // The bypass select leaves out a taken skid. Neither register then loads
+  // from incoming, so its value does not matter.
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      incoming[g*GROUP_W +: GROUP_W] = ({GROUP_W{select_bank0[g]}} & pq_rdata[g*GROUP_W +: GROUP_W])
+                                     | ({GROUP_W{select_bank1[g]}} & pq_rdata[PKT_W + g*GROUP_W +: GROUP_W])
+                                     | ({GROUP_W{select_bypass[g]}} & arrival_data[g*GROUP_W +: GROUP_W]);
+    end
+  end
 
   assign main_free = ~out_valid[0] | pop;
   assign load_main = main_free & (out_valid[1] | incoming_valid);

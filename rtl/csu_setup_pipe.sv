@@ -24,6 +24,9 @@ module csu_setup_pipe
   output logic [SLOT_W-1:0] pkt_slot,
   output logic              pkt_cull,
   output logic [PKT_W-1:0]  pkt_data,
+  output logic              pkt_next_valid,
+  output logic [SLOT_W-1:0] pkt_next_slot,
+  output logic              pkt_next_cull,
   output logic              busy
 );
 
@@ -199,5 +202,14 @@ module csu_setup_pipe
       pkt_data[384 + 96*a + 64 +: 32] = gradients[64*a + 32 +: 32];
     end
   end
+
+  // ==========================================================================
+  // Packet one cycle ahead
+  // ==========================================================================
+  // The slot and cull holds take their last load before T_OUT - 1, so both
+  // already show the next packet in the cycle before it is valid.
+  assign pkt_next_valid = tri_stage[T_OUT-1];
+  assign pkt_next_slot  = pkt_slot;
+  assign pkt_next_cull  = pkt_cull;
 
 endmodule

@@ -13,6 +13,9 @@ module order_pipe_model #(
   output logic [6:0]   pkt_slot,
   output logic         pkt_cull,
   output logic [767:0] pkt_data,
+  output logic         pkt_next_valid,
+  output logic [6:0]   pkt_next_slot,
+  output logic         pkt_next_cull,
   output logic         busy
 );
 
@@ -40,5 +43,13 @@ module order_pipe_model #(
   assign pkt_slot  = out[616:610];
   assign pkt_cull  = order_test_pkg::culled(out[609:576], out[575:384]);
   assign pkt_data  = order_test_pkg::packet(out[609:576], out[191:0], out[383:192], out[575:384]);
+
+  // packet of the next edge
+  logic [616:0] coming;
+
+  assign coming         = held[LATENCY-1];
+  assign pkt_next_valid = stage[LATENCY-1];
+  assign pkt_next_slot  = coming[616:610];
+  assign pkt_next_cull  = order_test_pkg::culled(coming[609:576], coming[575:384]);
 
 endmodule

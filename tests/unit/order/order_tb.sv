@@ -79,6 +79,9 @@ module order_tb;
   logic [PIPE_COUNT*7-1:0]   pkt_slot;
   logic [PIPE_COUNT-1:0]     pkt_cull;
   logic [PIPE_COUNT*768-1:0] pkt_data;
+  logic [PIPE_COUNT-1:0]     pkt_next_valid;
+  logic [PIPE_COUNT*7-1:0]   pkt_next_slot;
+  logic [PIPE_COUNT-1:0]     pkt_next_cull;
   logic [PIPE_COUNT-1:0]     pipe_busy;
 
   logic         slot_free;
@@ -301,6 +304,9 @@ module order_tb;
       .pkt_slot   (pkt_slot[p*7 +: 7]),
       .pkt_cull   (pkt_cull[p]),
       .pkt_data   (pkt_data[p*768 +: 768]),
+      .pkt_next_valid (pkt_next_valid[p]),
+      .pkt_next_slot  (pkt_next_slot[p*7 +: 7]),
+      .pkt_next_cull  (pkt_next_cull[p]),
       .busy       (pipe_busy[p])
     );
   end
@@ -316,6 +322,9 @@ module order_tb;
     .pkt_slot         (pkt_slot),
     .pkt_cull         (pkt_cull),
     .pkt_data         (pkt_data),
+    .pkt_next_valid   (pkt_next_valid),
+    .pkt_next_slot    (pkt_next_slot),
+    .pkt_next_cull    (pkt_next_cull),
     .slot_free        (slot_free),
     .slot_free_id     (slot_free_id),
     .retire_rd        (retire_rd),
