@@ -32,27 +32,21 @@ proc master_size {group} {
   list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
 }
 
-# The pin edge is set to a fixed phase of the 36 nm M3 grid, so that no M3
-# track falls inside the 24 nm pin stubs. A register file mirrored with a
-# track inside its pins left 359 router violations along that edge.
+# A register file keeps M4 free for 0.1 um inside each side edge. Mirrored,
+# that strip lies behind its pins, and the router reached the pins from
+# inside it, against the ends of the macro's M4 supply bars (359 to 1,101
+# violations along that edge). An M4 obstruction over the strip makes the
+# router reach every pin from outside the macro.
 proc place_sram {inst x y orient} {
-  set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
-  set pitch 36
-  if {$orient eq "MY"} {
-    set edge  [expr {round(($x + $width) * 1000)}]
-    set phase 4
-  } else {
-    set edge  [expr {round($x * 1000)}]
-    set phase 14
-  }
-  set edge [expr {$edge - (($edge - $phase) % $pitch)}]
-  if {$orient eq "MY"} {
-    set x [expr {$edge / 1000.0 - $width}]
-  } else {
-    set x [expr {$edge / 1000.0}]
-  }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
+  if {$orient eq "MY" && [[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+    set box   [$inst getBBox]
+    set layer [[ord::get_db_tech] findLayer M4]
+    odb::dbObstruction_create [ord::get_db_block] $layer \
+      [expr {[$box xMax] - [ord::microns_to_dbu 0.100]}] [$box yMin] \
+      [expr {[$box xMax] - [ord::microns_to_dbu 0.024]}] [$box yMax]
+  }
 }
 
 # Netlist names escape the brackets of generate indices
