@@ -5,6 +5,10 @@ include = "signoff/csu.limits.toml"
 design  = "design.json"
 patience = 3
 
+# The power run's workload; idle and partial load are judged with -D
+[vars]
+workload = "test=workload"
+
 [files]
 synth = "build/flow/results/asap7/csu/base/1_2_yosys.v"
 def   = "build/flow/results/asap7/csu/base/6_final.def"
@@ -80,3 +84,136 @@ output_ns = [0.0, 3.0]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+# ----------------------------------------------------------------------------
+# Power and drop
+# ----------------------------------------------------------------------------
+# VDD and VSS bumps alternate on a 50 um checkerboard from (25, 25) um. A
+# bump is taken as a 16 um pad, which covers 16 um of its own net's M9 strap
+# (2 um beside the bump's centre line), so it feeds five points along it.
+[power]
+workload = "$workload"
+sources.VDD = [
+  ["M9", 23.0, 17.0],
+  ["M9", 23.0, 21.0],
+  ["M9", 23.0, 25.0],
+  ["M9", 23.0, 29.0],
+  ["M9", 23.0, 33.0],
+  ["M9", 23.0, 117.0],
+  ["M9", 23.0, 121.0],
+  ["M9", 23.0, 125.0],
+  ["M9", 23.0, 129.0],
+  ["M9", 23.0, 133.0],
+  ["M9", 73.0, 67.0],
+  ["M9", 73.0, 71.0],
+  ["M9", 73.0, 75.0],
+  ["M9", 73.0, 79.0],
+  ["M9", 73.0, 83.0],
+  ["M9", 73.0, 167.0],
+  ["M9", 73.0, 171.0],
+  ["M9", 73.0, 175.0],
+  ["M9", 73.0, 179.0],
+  ["M9", 73.0, 183.0],
+  ["M9", 123.0, 17.0],
+  ["M9", 123.0, 21.0],
+  ["M9", 123.0, 25.0],
+  ["M9", 123.0, 29.0],
+  ["M9", 123.0, 33.0],
+  ["M9", 123.0, 117.0],
+  ["M9", 123.0, 121.0],
+  ["M9", 123.0, 125.0],
+  ["M9", 123.0, 129.0],
+  ["M9", 123.0, 133.0],
+  ["M9", 173.0, 67.0],
+  ["M9", 173.0, 71.0],
+  ["M9", 173.0, 75.0],
+  ["M9", 173.0, 79.0],
+  ["M9", 173.0, 83.0],
+  ["M9", 173.0, 167.0],
+  ["M9", 173.0, 171.0],
+  ["M9", 173.0, 175.0],
+  ["M9", 173.0, 179.0],
+  ["M9", 173.0, 183.0],
+  ["M9", 223.0, 17.0],
+  ["M9", 223.0, 21.0],
+  ["M9", 223.0, 25.0],
+  ["M9", 223.0, 29.0],
+  ["M9", 223.0, 33.0],
+  ["M9", 223.0, 117.0],
+  ["M9", 223.0, 121.0],
+  ["M9", 223.0, 125.0],
+  ["M9", 223.0, 129.0],
+  ["M9", 223.0, 133.0],
+  ["M9", 273.0, 67.0],
+  ["M9", 273.0, 71.0],
+  ["M9", 273.0, 75.0],
+  ["M9", 273.0, 79.0],
+  ["M9", 273.0, 83.0],
+  ["M9", 273.0, 167.0],
+  ["M9", 273.0, 171.0],
+  ["M9", 273.0, 175.0],
+  ["M9", 273.0, 179.0],
+  ["M9", 273.0, 183.0]
+]
+sources.VSS = [
+  ["M9", 27.0, 67.0],
+  ["M9", 27.0, 71.0],
+  ["M9", 27.0, 75.0],
+  ["M9", 27.0, 79.0],
+  ["M9", 27.0, 83.0],
+  ["M9", 27.0, 167.0],
+  ["M9", 27.0, 171.0],
+  ["M9", 27.0, 175.0],
+  ["M9", 27.0, 179.0],
+  ["M9", 27.0, 183.0],
+  ["M9", 77.0, 17.0],
+  ["M9", 77.0, 21.0],
+  ["M9", 77.0, 25.0],
+  ["M9", 77.0, 29.0],
+  ["M9", 77.0, 33.0],
+  ["M9", 77.0, 117.0],
+  ["M9", 77.0, 121.0],
+  ["M9", 77.0, 125.0],
+  ["M9", 77.0, 129.0],
+  ["M9", 77.0, 133.0],
+  ["M9", 127.0, 67.0],
+  ["M9", 127.0, 71.0],
+  ["M9", 127.0, 75.0],
+  ["M9", 127.0, 79.0],
+  ["M9", 127.0, 83.0],
+  ["M9", 127.0, 167.0],
+  ["M9", 127.0, 171.0],
+  ["M9", 127.0, 175.0],
+  ["M9", 127.0, 179.0],
+  ["M9", 127.0, 183.0],
+  ["M9", 177.0, 17.0],
+  ["M9", 177.0, 21.0],
+  ["M9", 177.0, 25.0],
+  ["M9", 177.0, 29.0],
+  ["M9", 177.0, 33.0],
+  ["M9", 177.0, 117.0],
+  ["M9", 177.0, 121.0],
+  ["M9", 177.0, 125.0],
+  ["M9", 177.0, 129.0],
+  ["M9", 177.0, 133.0],
+  ["M9", 227.0, 67.0],
+  ["M9", 227.0, 71.0],
+  ["M9", 227.0, 75.0],
+  ["M9", 227.0, 79.0],
+  ["M9", 227.0, 83.0],
+  ["M9", 227.0, 167.0],
+  ["M9", 227.0, 171.0],
+  ["M9", 227.0, 175.0],
+  ["M9", 227.0, 179.0],
+  ["M9", 227.0, 183.0],
+  ["M9", 277.0, 17.0],
+  ["M9", 277.0, 21.0],
+  ["M9", 277.0, 25.0],
+  ["M9", 277.0, 29.0],
+  ["M9", 277.0, 33.0],
+  ["M9", 277.0, 117.0],
+  ["M9", 277.0, 121.0],
+  ["M9", 277.0, 125.0],
+  ["M9", 277.0, 129.0],
+  ["M9", 277.0, 133.0]
+]
