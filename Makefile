@@ -183,3 +183,42 @@ clean:
 # ----------------------------------------------------------------------------
 ir-estimate: $(RESULTS)/3_place.odb
 	$(call run_layout_script,flow/ir_estimate.tcl,DESIGN_DB=$< DESIGN_SDC=$(RESULTS)/3_place.sdc TYP_LIB_FILES="$(call corner_libs,TT)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 BUMP_PITCH=50.0 BUMP_OFFSET=25.0 IR_DIR=build/ir)
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+CHECKS    := build/checks
+X_NETLIST ?= $(RESULTS)/1_2_yosys.v
+CHECK_DEF ?= $(PLACED_DEF)
+RTL_FILES  = rtl/csu_pkg.sv $(filter-out rtl/csu_pkg.sv,$(shell python3 -c \
+               "import json; print(' '.join(json.load(open('design.json'))['files']))"))
+MODE_SDC   = func=constraints/csu_func.sdc shift=constraints/csu_shift.sdc
+FIXTURES   = tests/fixtures/checks
+EXPECT     = tests/checks/expect.sh
+
+.PHONY: check-x check-slvt check-scan check-clock-slew check-fixtures
+
+check-x:
+	status=0; tools/checks/x_check.sh rtl $(CHECKS)/x_rtl $(RTL_FILES) || status=1; \
+	tools/checks/x_check.sh netlist $(CHECKS)/x_netlist $(X_NETLIST) || status=1; exit $$status
+
+check-slvt:
+	python3 tests/checks/vt_share.py $(CHECK_DEF) --design design.json --limit 32
+
+check-scan:
+	tests/checks/scan_check.sh $(CHECKS)/scan $(CHECK_DEF)
+
+check-clock-slew:
+	tests/checks/clock_slew.sh $(CHECKS)/clock_slew $(CHECK_DEF) $(MODE_SDC)
+
+check-fixtures:
+	$(EXPECT) 1 $(CHECKS)/fixtures/x.log -p 'X CHECK FAIL: vtx_ready is x' -- \
+	  tools/checks/x_check.sh rtl $(CHECKS)/fixtures/x $(FIXTURES)/x_unreset_csu.sv rtl/csu_reset_sync.sv
+	$(EXPECT) 1 $(CHECKS)/fixtures/slvt.log -p 'SLVT is 40.0%' -- \
+	  python3 tests/checks/vt_share.py $(FIXTURES)/slvt_share_40.v --design design.json
+	$(EXPECT) 1 $(CHECKS)/fixtures/scan.log -p 'chain 9: after 1 flops' -p '^  9 .* none  FAIL' -- \
+	  tests/checks/scan_check.sh $(CHECKS)/fixtures/scan $(FIXTURES)/scan_broken_chain.v
+	$(EXPECT) 1 $(CHECKS)/fixtures/slew.log -p '^CLOCK SLEW FAIL: 36 slews' -- tests/checks/clock_slew.sh \
+	  $(CHECKS)/fixtures/slew $(FIXTURES)/clock_slew_tree.def limit=$(FIXTURES)/clock_slew_limit.sdc
+	$(EXPECT) 0 $(CHECKS)/fixtures/slew_free.log -p '^No set_max_transition -clock_path' -- tests/checks/clock_slew.sh \
+	  $(CHECKS)/fixtures/slew_free $(FIXTURES)/clock_slew_tree.def free=$(FIXTURES)/clock_slew_free.sdc

@@ -240,7 +240,15 @@ The minimum reset length is 4 cycles of the domain's clock for each pin.
 This covers the synchronizer, one cycle of the clock-gate enables forced
 open, and one cycle of reset at every gated register. A commit or BIST
 handshake across the domains recovers from either reset at any point, so
-it adds nothing to the minimum length.
+it adds nothing to the minimum length of a reset in operation.
+
+At power-up the APB request flags hold unknown values until the APB
+domain's reset has acted. When both pins are low together from power-up,
+rst_n must therefore stay low for at least 40 core cycles after presetn
+falls (5 APB cycles for the APB reset to clear the request flags, then the
+core's request synchronizer). A shorter rst_n can let the core take a
+commit or BIST request of unknown value, which copies shadow registers
+that hold power-up values.
 
 5.2 Core reset alone
 --------------------
