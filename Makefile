@@ -77,9 +77,13 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_2_yosys.v $(STAMPS)/floorplan.sum
 	rm -f $(RESULTS)/1_synth.* $(RESULTS)/[2-6]_*
 	$(FLOW) floorplan
 
+# Timing repair runs on the placement too, so that the placed slack is that
+# of a repaired netlist, as after the clock tree
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sum
 	rm -f $(RESULTS)/[3-6]_*
 	$(FLOW) place
+	$(FLOW) place_repair_timing
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sum
 	rm -f $(RESULTS)/[4-6]_*
