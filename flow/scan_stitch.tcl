@@ -121,8 +121,19 @@ foreach chain $chains {
       odb::dbNet_destroy $tied
     }
   }
-  $bterm connect $previous
+
+  # The port gets a buffer of its own, so that no flop drives it directly
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$index"]
+  set port_net [odb::dbNet_create $block "scan_out_net_$index"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $port_net
+  $bterm connect $port_net
+  set last [lindex $chain end]
+  $buffer setLocation [[$last getBBox] xMin] [[$last getBBox] yMin]
+  $buffer setPlacementStatus PLACED
 
   utl::info FLW 921 "Scan chain $index: [llength $chain] flops"
   incr index
 }
+
+global_connect
