@@ -76,16 +76,22 @@ Group          Macros             Arrangement                            Pins fa
 Position cache 8 fakeram_256x64   west, two columns of four, a bank per  east
                                   row, 12 um strip at the edge for the
                                   input registers, 14 um channel
-Clip store     6 fakeregfile      centre south (36% of the core width),  each other
+Clip store     6 fakeregfile      centre south (36% of the core width),  west
                                   two columns of three with an 18 um
                                   channel for the clip loop
-Reorder buffer 2 fakeram7_128x64  centre north (40% of the core width),  each other
+Reorder buffer 2 fakeram7_128x64  centre north (40% of the core width),  west
                                   side by side with a 14 um channel
 Output queue   6 fakeram7_64x256  east, bank 0 in the west column and    each other
                                   bank 1 in the east one, 16 um channel
                                   for the output register, 8 um strip
                                   at the edge for the rasterizer pins
 ============== ================== ====================================== ===========
+
+The clip store and the descriptor macros are not mirrored. A mirrored
+register file left 359 to 2,105 router violations along its pin edge
+(M4 spacing and end-of-line rules against the macro's own supply bars),
+where the same macro unmirrored routed with none, so both columns face
+west and the loop logic lies west of each column.
 
 The setup pipe, the classifier and the dispatch logic fill the centre and
 centre east, around the keep-out. The SRAMs are placed with their pin rows
@@ -165,3 +171,57 @@ libraries, 0.63 V, 100 C) and the fast corner (FF libraries) together, with
 the SRAMs' typical views in both. After the clock tree the constraints are
 read again, so that port budgets count from the mean clock arrival at the
 registers, and setup and hold are repaired with a hold margin of 15 ps.
+
+8 Clock tree
+============
+
+Both clocks get trees of BUFx4, BUFx8 and BUFx12f cells in LVT, built at
+the slow corner with clock wires estimated at the M4 and M5 values (about
+20 ohm/um), the layers on which the tree is routed. The skew bound of the
+tree is 30 ps, because every register on a port path must lie within 30 ps
+of the mean arrival, and port budgets count from that mean.
+
+The unit clock gates hang from the top of the ``core_clk`` tree, one to
+four buffers below the port, and the registers behind them are balanced
+against the rest. The enable paths of these gates lose the difference
+between the gate's arrival and the register mean (about 100 ps at the slow
+corner), and they hold the worst setup slack of the block.
+
+The 22 SRAMs are kept off the tree builder, which would clock them from a
+macro tree of their own. Their clock pins are disconnected before the tree
+is built and joined afterwards to the ungated part of the ``core_clk``
+tree, about 40 ps ahead of the register mean at the slow corner
+(``CTS_SRAM_LEAD``). This eases their input hold and gives the read paths
+more time. The parts of an SRAM tap are listed below.
+
+=========== ============ ===================================================
+Part        Cell         Place
+=========== ============ ===================================================
+Tap         BUFx12f      beside a sink of the ungated tree (a buffer, a unit
+                         clock gate or a register), on that sink's net
+Leaf        BUFx8        at the SRAM's clock pins, one for each SRAM
+=========== ============ ===================================================
+
+The sink is chosen among those within 30 um of the SRAM for the arrival
+that puts the pins nearest the target, and the choice is made again with
+the measured delay of the tap. The six clip-store macros share one tap,
+so the clip loop sees their clocks within a few ps of each other. Repair
+leaves the taps and leaves untouched.
+
+The tree of ``apb_clk`` serves its 295 registers from 14 buffers on two
+levels. The figures of the tree after repair, from placement estimates,
+are given below.
+
+====================================== ============ ============
+Quantity                               Slow corner  Fast corner
+====================================== ============ ============
+core_clk register mean arrival         291 ps       176 ps
+core_clk port registers, worst offset  25.7 ps      15.2 ps
+SRAM pins ahead of the register mean   14 to 48 ps  -11 to 28 ps
+Clip-store pins, spread                5.6 ps       5.2 ps
+apb_clk register mean arrival          76 ps        44 ps
+apb_clk register spread                1.2 ps       1.6 ps
+====================================== ============ ============
+
+The worst clock-pin slew at the typical corner is 46 ps at the SRAMs and
+52 ps at a unit clock gate, within the 60 ps limit of the kit.

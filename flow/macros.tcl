@@ -32,21 +32,9 @@ proc master_size {group} {
   list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
 }
 
-# A register file keeps M4 free for 0.1 um inside each side edge. Mirrored,
-# that strip lies behind its pins, and the router reached the pins from
-# inside it, against the ends of the macro's M4 supply bars (359 to 1,101
-# violations along that edge). An M4 obstruction over the strip makes the
-# router reach every pin from outside the macro.
 proc place_sram {inst x y orient} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
-  if {$orient eq "MY" && [[$inst getMaster] getName] eq "fakeregfile_128x64"} {
-    set box   [$inst getBBox]
-    set layer [[ord::get_db_tech] findLayer M4]
-    odb::dbObstruction_create [ord::get_db_block] $layer \
-      [expr {[$box xMax] - [ord::microns_to_dbu 0.100]}] [$box yMin] \
-      [expr {[$box xMax] - [ord::microns_to_dbu 0.024]}] [$box yMax]
-  }
 }
 
 # Netlist names escape the brackets of generate indices
@@ -82,7 +70,10 @@ dict for {key inst} $position_cache {
 # ----------------------------------------------------------------------------
 # Centre south: clip store
 # ----------------------------------------------------------------------------
-# Two facing columns of three, the loop logic in the channel between
+# Two columns of three, both facing west, with the loop logic in the
+# channel between them and west of the first. A mirrored register file left
+# 359 to 2,105 router violations at its pin edge, where the same macro
+# unmirrored routes clean.
 set centre [expr {$core_left + 0.36 * $core_width}]
 lassign [master_size $clip_store] width height
 set channel     18.0
@@ -95,7 +86,7 @@ dict for {key inst} $clip_store {
   set row    [expr {$index % 3}]
   set y [expr {$core_bottom + $south_strip + $row * ($height + $gap)}]
   if {$column == 0} {
-    place_sram $inst [expr {$centre - $channel / 2 - $width}] $y MY
+    place_sram $inst [expr {$centre - $channel / 2 - $width}] $y R0
   } else {
     place_sram $inst [expr {$centre + $channel / 2}] $y R0
   }
@@ -104,7 +95,7 @@ dict for {key inst} $clip_store {
 # ----------------------------------------------------------------------------
 # Centre north: reorder buffer
 # ----------------------------------------------------------------------------
-# The two banks face each other across the dispatch logic
+# The two banks sit side by side, both facing west, as routed clean
 set centre [expr {$core_left + 0.40 * $core_width}]
 lassign [master_size $descriptors] width height
 set channel     14.0
@@ -114,7 +105,7 @@ dict for {key inst} $descriptors {
   set bank [lindex $key 0]
   set y    [expr {$core_top - $north_strip - $height}]
   if {$bank == 0} {
-    place_sram $inst [expr {$centre - $channel / 2 - $width}] $y MY
+    place_sram $inst [expr {$centre - $channel / 2 - $width}] $y R0
   } else {
     place_sram $inst [expr {$centre + $channel / 2}] $y R0
   }
