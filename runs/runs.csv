@@ -3,3 +3,13 @@ place-standin,uncommitted,place,,,,,,54606,stand-in units; scan chains 5 and 6 m
 place-pipes3,uncommitted,place,-547.8,-1056396,-12.0,0.099,,79501,PIPES 3; 239380 cells; 68.7% placed; worst global route cell 107%
 place-pipes1,uncommitted,place,-238.5,-252869,-10.1,0.099,,56477,PIPES 1; 131532 cells; 67.3% placed; SLVT 17.7%; worst global route cell 107%
 cts-pipes1,uncommitted,cts,-164.5,-195287,0.8,,,56477,PIPES 1; tree skew 136 ps on core_clk; worst path ras_ready to packet pool ce_in; 146845 cells; 70.1%
+place-vt,da4c6c7,place,-253.3,-341373,-9.8,0.099,,56477,synthesis with LVT and SLVT only; worst ras_ready to descriptor entries; SLVT 9.7%
+place-fix1,b92719f,place,-147.8,-70127,-11.0,0.099,,56477,classifier trees; ras_ready registered; lane selects; dense grid; 132179 cells; 67.8%
+cts-fix1,b92719f,cts,-14.4,,12.2,,,56477,post-tree repair; core_clk latency 264 to 296 ps skew 31 ps
+route-fix1,b92719f,route,,,,,359,56477,detailed route 71 s; all violations at the mirrored clip-store pin edge x 98.2 to 98.4
+signoff-timing-fix1,b92719f,route,-4.1,-15.1,10.2,,359,56477,sign-off timing group: 8 endpoints vtx_valid to intake miss; hold met at SS and FF in both modes; 5 scan_out without buffer
+place-fix2,aff16f3,place,-176.5,-87445,-10.5,0.099,,56477,oq bypass one cycle early; worst now FP multiplier first stages (edge -176 clip -176)
+route-fix2,aff16f3,route,,,,,1105,56477,pin edge phase change made the mirrored clip store worse
+route-fix3,bffdf98,route,-163.6,-79689,-10.5,,2105,56477,M4 obstruction behind the mirrored pins: router shorts into it; placed WNS before repair
+route-fix4,fa69ba2+unmirrored,route,-151.0,,1.0,,0,56477,clip store and descriptors unmirrored: router clean; placement repair met 0 ps placed; after the tree -151 ps (gated-branch skew 41 ps)
+route-fix5,fa69ba2+R180,route,,,,,357,56477,left clip-store column R180: 357 violations at the pin edge

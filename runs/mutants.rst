@@ -1,0 +1,54 @@
+=====================================
+Mutants of the first passing bench
+=====================================
+
+The mutation check of the sign-off command ran on the RTL with the
+twelve-run testbench once the bench passed. Its draw of 50 mutants
+depends on each expression's own text, so a change of the RTL can move it.
+
+1 Results
+=========
+
+The figures of the two runs are given below.
+
+====================== ============== ==============
+Figure                 Commit a0a965c After e799f25
+====================== ============== ==============
+mutants caught, all    27 of 30       27 of 30
+mutants caught, control 17 of 20      16 of 20
+line coverage          98.9%          98.6%
+branch coverage        98.5%          98.3%
+====================== ============== ==============
+
+The bars are 85% and 70%, so both runs pass. The prover could not try the
+survivors for equivalence, because it cannot model the RAM arrays of the
+RTL, so every survivor was read by hand.
+
+2 Survivors
+===========
+
+Each survivor of the first run and its outcome is listed below.
+
+============================================ ================================================
+Mutant                                       Outcome
+============================================ ================================================
+csu_setup_vertex: w_zero with w[25] stuck 0  killed by the corner case (W_FLOOR 2^-125, w
+                                             exponents 1 to 68) in the clipstress run
+csu_clip_engine: emit_discard stuck 0 in the equivalent: the mux input is used only while
+discard mux                                  ``live`` is high, which already implies it is 0
+csu.sv: en_intake_q stuck 1                  power only: the intake's gated registers reload
+                                             their idle values; checked by reading
+csu_reorder_ring: reset value of             no port effect: the ghost write lands while the
+pend_valid[0]                                ring is empty and is overwritten before any read
+csu_intake_admission: turn after a one-      survives: admission only becomes stricter by
+cycle blip                                   about a cycle, which no port check can see
+                                             except an exact model of tri_ready
+csu_reorder_slots: free-map row 2 leak       survives: the only effect is a deadlock that
+                                             needs a nine-vertex polygon waiting on a full
+                                             bank, which one pipe cannot build up in time
+============================================ ================================================
+
+The second draw adds two survivors that were not yet answered: bit 5 of
+the classifier's Glo exponent sum stuck at 0 (more triangles sent to the
+clip engine, likely timing only) and bit 6 of the admission's ``issue - 1``
+inverted (admission may stall after same-bank triangles).
