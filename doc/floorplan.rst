@@ -126,16 +126,16 @@ of the bump pitch. M9 holds the block's supply pins. The layers are listed
 below. The grid was widened from its first version after the early drop
 estimate (see runs/).
 
-====== ========== ============ ========== =========================
-Layer  Direction  Width (um)   Pitch (um) Use
-====== ========== ============ ========== =========================
-M1, M2 horizontal 0.018        0.54       rails along the rows
-M5     vertical   0.216        2.70       straps, also over the SRAMs
-M6     horizontal 0.576        5.40       straps
-M7     vertical   1.088        5.40       straps joining M6 to M8
+====== ========== ============ =========== =========================
+Layer  Direction  Width (um)   Pitch (um)  Use
+====== ========== ============ =========== =========================
+M1, M2 horizontal 0.018        0.54        rails along the rows
+M5     vertical   0.216        2.70        straps, also over the SRAMs
+M6     horizontal 0.576        5.40        straps
+M7     vertical   1.088        5.40        straps joining M6 to M8
 M8     horizontal 2.0          12.5 (pair) bump mesh
 M9     vertical   2.0          12.5 (pair) bump mesh, supply pins
-====== ========== ============ ========== =========================
+====== ========== ============ =========== =========================
 
 The SRAM supply pins are M4 bars across each macro and are reached from the
 core's M5 straps. The vias from M6 to M7 use a cut pitch of 0.078 um and
@@ -184,29 +184,32 @@ of the mean arrival, and port budgets count from that mean.
 The unit clock gates hang from the top of the ``core_clk`` tree, one to
 four buffers below the port, and the registers behind them are balanced
 against the rest. The enable paths of these gates lose the difference
-between the gate's arrival and the register mean (about 100 ps at the slow
-corner), and they hold the worst setup slack of the block.
+between the gate's arrival and the register mean (100 ps and more at the
+slow corner), and they hold the worst setup slack of the block.
 
 The 22 SRAMs are kept off the tree builder, which would clock them from a
 macro tree of their own. Their clock pins are disconnected before the tree
 is built and joined afterwards to the ungated part of the ``core_clk``
-tree, about 40 ps ahead of the register mean at the slow corner
+tree, 40 ps ahead of the register mean at the slow corner
 (``CTS_SRAM_LEAD``). This eases their input hold and gives the read paths
 more time. The parts of an SRAM tap are listed below.
 
 =========== ============ ===================================================
 Part        Cell         Place
 =========== ============ ===================================================
-Tap         BUFx12f      beside a sink of the ungated tree (a buffer, a unit
+Tap         BUFx4        beside a sink of the ungated tree (a buffer, a unit
                          clock gate or a register), on that sink's net
 Leaf        BUFx8        at the SRAM's clock pins, one for each SRAM
 =========== ============ ===================================================
 
-The sink is chosen among those within 30 um of the SRAM for the arrival
-that puts the pins nearest the target, and the choice is made again with
-the measured delay of the tap. The six clip-store macros share one tap,
-so the clip loop sees their clocks within a few ps of each other. Repair
-leaves the taps and leaves untouched.
+Most registers lie behind the unit gates, so the ungated tree is small and
+its sinks near the SRAMs are mostly the gates themselves. The sink is
+chosen within 30 um of the SRAM where possible, for the arrival that puts
+the pins nearest the target, and the choice is made again with the
+measured delay of the tap. A tree net carries one tap at most, because
+the added load delays every register behind it. The six clip-store macros
+share one tap, so the clip loop sees their clocks within a few ps of each
+other. Repair leaves the taps and leaves untouched.
 
 The tree of ``apb_clk`` serves its 295 registers from 14 buffers on two
 levels. The figures of the tree after repair, from placement estimates,
@@ -215,13 +218,14 @@ are given below.
 ====================================== ============ ============
 Quantity                               Slow corner  Fast corner
 ====================================== ============ ============
-core_clk register mean arrival         291 ps       176 ps
-core_clk port registers, worst offset  25.7 ps      15.2 ps
-SRAM pins ahead of the register mean   14 to 48 ps  -11 to 28 ps
-Clip-store pins, spread                5.6 ps       5.2 ps
+core_clk register mean arrival         290 ps       175 ps
+core_clk register spread               24.3 ps      22.3 ps
+core_clk port registers, worst offset  15.8 ps      12.8 ps
+SRAM pins ahead of the register mean   28 to 74 ps  20 to 45 ps
+Clip-store pins, spread                3.7 ps       3.5 ps
 apb_clk register mean arrival          76 ps        44 ps
-apb_clk register spread                1.2 ps       1.6 ps
+apb_clk register spread                1.3 ps       1.7 ps
 ====================================== ============ ============
 
-The worst clock-pin slew at the typical corner is 46 ps at the SRAMs and
-52 ps at a unit clock gate, within the 60 ps limit of the kit.
+The worst clock-pin slew at the typical corner is 47.5 ps at the SRAMs
+and 52.2 ps at a unit clock gate, within the 60 ps limit of the kit.

@@ -89,6 +89,18 @@ export SCAN_CHAINS = 16
 # Clock tree
 # ----------------------------------------------------------------------------
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+
+# CTS_ARGS replaces the options that the variables above would give. The
+# skew bound keeps every register on a port path within 30 ps of the mean
+# arrival, as sign-off asks on ASAP7, and stops the tree spending skew on
+# timing.
+export CTS_MAX_SKEW           = 30
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -buf_list {$(CTS_BUF_LIST)} -max_skew $(CTS_MAX_SKEW)
+
+# SRAM clock taps, ahead of the register mean (ps)
+export CTS_SRAM_LEAD          = 40
+
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
