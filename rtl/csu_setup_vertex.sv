@@ -54,11 +54,32 @@ module csu_setup_vertex
     if (w_negative != floor_negative) begin
       below_floor = w_negative;
     end else if (w_negative) begin
-      below_floor = w_magnitude > floor_magnitude;
+      below_floor = magnitude_less(floor_magnitude, w_magnitude);
     end else begin
-      below_floor = w_magnitude < floor_magnitude;
+      below_floor = magnitude_less(w_magnitude, floor_magnitude);
     end
   end
+
+  // Byte-wise compare joined by priority, so that the compare is a shallow
+  // tree: built as one 31-bit compare it came out as a ripple of 11 cells
+  // and missed the clock by 133 ps after the tree
+  function automatic logic magnitude_less(input logic [30:0] a, input logic [30:0] b);
+    logic [31:0] left;
+    logic [31:0] right;
+    logic [3:0]  less;
+    logic [3:0]  equal;
+
+    left  = {1'b0, a};
+    right = {1'b0, b};
+    for (int i = 0; i < 4; i++) begin
+      less[i]  = left[8*i +: 8] < right[8*i +: 8];
+      equal[i] = left[8*i +: 8] == right[8*i +: 8];
+    end
+    return less[3]
+         | (equal[3] & less[2])
+         | (equal[3] & equal[2] & less[1])
+         | (equal[3] & equal[2] & equal[1] & less[0]);
+  endfunction
 
   logic gclk_floor;
 
