@@ -27,7 +27,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*' \
          -o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
 
-.PHONY: all synth floorplan place cts route gds model test ci function signoff picture early equivalence place-report ir-estimate \
+.PHONY: all synth floorplan place cts route gds model test ci function signoff picture early equivalence place-report ir-estimate route-check route-check-fixture \
         floorplan-check floorplan-check-fixture clean FORCE
 
 all: place
@@ -136,11 +136,11 @@ floorplan-check-fixture:
 
 EQUIV_DIR := $(BUILD)/equivalence
 
-equivalence: $(RESULTS)/3_place.odb $(BUILD)/synth/csu.v
+equivalence: $(RESULTS)/6_final.gds $(BUILD)/synth/csu.v
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/reference $(EQUIV_DIR)/netlist
 	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/stages
 	$(call write_reference,$(FILE_LIST),$(EQUIV_DIR)/reference/csu_ref.v)
-	$(call run_layout_script,tools/eq_netlist.tcl,DESIGN_DB=$(RESULTS)/3_place.odb NETLIST=$(EQUIV_DIR)/netlist/csu_placed.v)
+	$(call run_layout_script,tools/eq_netlist.tcl,DESIGN_DB=$(RESULTS)/6_final.odb NETLIST=$(EQUIV_DIR)/netlist/csu_placed.v)
 	$(call write_equivalence_job,$(EQUIV_DIR),csu_placed.v)
 	$(call run_equivalence,$(EQUIV_DIR))
 
@@ -149,7 +149,7 @@ function:
 	$(SIGNOFF) --only lock,design,bench,mutants,goals -j $(NUM_CORES) --out build/signoff/function
 
 # Every step runs, so that one report shows all that failed
-CI_STEPS = function place early equivalence floorplan-check floorplan-check-fixture
+CI_STEPS = function place early floorplan-check floorplan-check-fixture route-check route-check-fixture equivalence
 
 ci:
 	@passed=0; failed=0; \
@@ -226,3 +226,27 @@ check-fixtures:
 	  $(CHECKS)/fixtures/slew $(FIXTURES)/clock_slew_tree.def limit=$(FIXTURES)/clock_slew_limit.sdc
 	$(EXPECT) 0 $(CHECKS)/fixtures/slew_free.log -p '^No set_max_transition -clock_path' -- tests/checks/clock_slew.sh \
 	  $(CHECKS)/fixtures/slew_free $(FIXTURES)/clock_slew_tree.def free=$(FIXTURES)/clock_slew_free.sdc
+
+# ----------------------------------------------------------------------------
+# Routed layout
+# ----------------------------------------------------------------------------
+ROUTE_REPORT := $(BUILD)/route_report.txt
+
+$(ROUTE_REPORT): $(RESULTS)/6_final.gds
+	$(call run_layout_script,flow/route_report.tcl,FLOW_HOME=$(FLOW_HOME) DESIGN_DB=$(RESULTS)/6_final.odb \
+	  DESIGN_SDC=$(CURDIR)/constraints/csu_func.sdc DESIGN_SPEF=$(RESULTS)/6_final.spef REPORT=$@ \
+	  SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)")
+
+route-check: $(ROUTE_REPORT)
+	python3 tests/route_check.py --drc $(REPORTS)/5_route_drc.rpt --report $(ROUTE_REPORT)
+
+# The case holds a router violation and a negative slack, which the check must refuse
+route-check-fixture:
+	@if python3 tests/route_check.py --drc tests/cases/route_check/drc.rpt --report tests/cases/route_check/report.txt \
+	     --pending /dev/null > $(BUILD)/route_case.log 2>&1; then \
+	  cat $(BUILD)/route_case.log; echo "route check passed a layout that it must refuse"; exit 1; \
+	elif grep -q '^ROUTE CHECK FAIL: 1 router violations; setup slack -12.5' $(BUILD)/route_case.log; then \
+	  echo "route check refused the case, as it must"; \
+	else \
+	  cat $(BUILD)/route_case.log; echo "route check failed the case for another reason"; exit 1; \
+	fi
