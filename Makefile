@@ -172,11 +172,13 @@ model:
 # ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
-PICTURE_DEF ?= $(PLACED_DEF)
+# doc/layout.png is made here from the routed DEF, scaled to 640 pixels
+PICTURE_DEF ?= $(RESULTS)/6_final.def
 
 picture: $(PICTURE_DEF)
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(PICTURE_DEF) IMAGE=$(BUILD)/layout.png \
 	  openroad -no_init -exit flow/picture.tcl
+	convert $(BUILD)/layout.png -resize 640x -colors 64 doc/layout.png
 	@echo $(BUILD)/layout.png
 
 clean:

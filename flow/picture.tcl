@@ -13,11 +13,13 @@ foreach sram {fakeram_256x64 fakeregfile_128x64 fakeram7_128x64 fakeram7_64x256}
 }
 read_def $::env(DEF_FILE)
 
-# Cells and SRAMs over the signal layers, without the supply grid
+# Cells, SRAMs, pins and the keep-out, without wires
 set options {}
 foreach {control value} {
   "Nets/Power"            false
   "Nets/Ground"           false
+  "Nets/Signal"           false
+  "Nets/Clock"            false
   "Misc/Instances/names"  false
   "Layers/M8"             false
   "Layers/M9"             false
