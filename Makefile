@@ -144,9 +144,9 @@ equivalence: $(RESULTS)/6_final.gds $(BUILD)/synth/csu.v
 	$(call write_equivalence_job,$(EQUIV_DIR),csu_placed.v)
 	$(call run_equivalence,$(EQUIV_DIR))
 
-# Mutants and the goals run with the bench once it passes
+# Mutants, coverage and the goals run with the bench since RTL freeze
 function:
-	$(SIGNOFF) --only lock,design,bench,mutants,goals -j $(NUM_CORES) --out build/signoff/function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants,goals -j $(NUM_CORES) --out build/signoff/function
 
 # Every step runs, so that one report shows all that failed
 CI_STEPS = function place early floorplan-check floorplan-check-fixture route-check route-check-fixture equivalence

@@ -75,12 +75,12 @@ bottom     lt(y, neg(w))
 top        lt(w, y)
 ========== ==================
 
-3 Trivial accept
-----------------
+2.3 Trivial accept
+------------------
 
 A vertex is surely inside when all of the following hold:
-``not lt(z, 0)``, ``not lt(w, z)``, ``|x| <= Glo(gx, w)`` and
-``|y| <= Glo(gy, w)``. A triangle whose three vertices are surely inside is
+``not lt(z, 0)``, ``not lt(w, z)``, ``abs(x) <= Glo(gx, w)`` and
+``abs(y) <= Glo(gy, w)``. A triangle whose three vertices are surely inside is
 accepted unclipped. Any other triangle that is not rejected goes to the
 clip engine.
 
@@ -89,8 +89,8 @@ test needs two small multipliers per coordinate instead of an FP32 product.
 For a positive normal value v = m * 2^(e-23), with m the 24-bit significand
 including the hidden bit, dn8(v) = floor(m / 2^16), an integer from 128 to
 255. Then Glo(g, w) = dn8(g) * dn8(w) * 2^(eg + ew - 14). When w is zero,
-Glo is zero. The comparison ``|x| <= Glo`` is exact. Because
-Glo <= g * w, a surely inside vertex satisfies |x| <= gx * w exactly, and
+Glo is zero. The comparison ``abs(x) <= Glo`` is exact. Because
+Glo <= g * w, a surely inside vertex satisfies abs(x) <= gx * w exactly, and
 its screen position lies inside the guard band.
 
 4 Clip engine

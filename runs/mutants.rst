@@ -11,14 +11,14 @@ depends on each expression's own text, so a change of the RTL can move it.
 
 The figures of the two runs are given below.
 
-====================== ============== ==============
-Figure                 Commit a0a965c After e799f25
-====================== ============== ==============
-mutants caught, all    27 of 30       27 of 30
-mutants caught, control 17 of 20      16 of 20
-line coverage          98.9%          98.6%
-branch coverage        98.5%          98.3%
-====================== ============== ==============
+======================== ============== ==============
+Figure                   Commit a0a965c After e799f25
+======================== ============== ==============
+mutants caught, all      27 of 30       27 of 30
+mutants caught, control  17 of 20       16 of 20
+line coverage            98.9%          98.6%
+branch coverage          98.5%          98.3%
+======================== ============== ==============
 
 The bars are 85% and 70%, so both runs pass. The prover could not try the
 survivors for equivalence, because it cannot model the RAM arrays of the

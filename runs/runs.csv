@@ -13,3 +13,5 @@ route-fix2,aff16f3,route,,,,,1105,56477,pin edge phase change made the mirrored 
 route-fix3,bffdf98,route,-163.6,-79689,-10.5,,2105,56477,M4 obstruction behind the mirrored pins: router shorts into it; placed WNS before repair
 route-fix4,fa69ba2+unmirrored,route,-151.0,,1.0,,0,56477,clip store and descriptors unmirrored: router clean; placement repair met 0 ps placed; after the tree -151 ps (gated-branch skew 41 ps)
 route-fix5,fa69ba2+R180,route,,,,,357,56477,left clip-store column R180: 357 violations at the pin edge
+route-final1,9109bfe,route,-67.5,-24940,0.8,0,0,56477,sign-off timing group on the extracted layout; 922 endpoints miss (reciprocal to multiplier); hold met; electrical met
+route-final2,606ea98,route,22.5,0,9.8,0,0,56477,flow report on the extracted layout after the w-floor tree; placed +10.7 ps; after tree +4.0 ps; router clean; SLVT 28.2%; 141794 cells placed
