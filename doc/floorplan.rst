@@ -6,21 +6,22 @@ Ganzhou-CSU floorplan and power grid
 =========
 
 The ``csu`` level is a 3:2 rectangle whose core holds the synthesized
-standard cells and the 22 SRAMs at 63% utilization. The outline is
-derived again from each whole synthesis until RTL freeze, when it is fixed.
-The derivation for the RTL with ``PIPES`` = 1 is given below.
+standard cells and the 22 SRAMs at 63% utilization. The outline was
+derived again from each whole synthesis until RTL freeze, and is now fixed.
+The derivation from the frozen RTL (commit 431372d, ``PIPES`` = 1) is given
+below.
 
 ========================================= ==================
 Quantity                                  Value
 ========================================= ==================
-Standard cells after synthesis            121,966
-Standard-cell area after synthesis        18,086 um2
+Standard cells after synthesis            132,482
+Standard-cell area after synthesis        19,314 um2
 SRAM area (LEF outlines, 22 macros)       17,362 um2
-Core area needed at 63%                   56,266 um2
+Core area needed at 63%                   58,216 um2
 Row height, site width                    0.27 um, 0.054 um
 Core margin                               2.16 um (8 rows)
-Die                                       296.46 x 197.64 um
-Core                                      292.14 x 193.32 um
+Die                                       301.32 x 200.88 um
+Core                                      297.00 x 196.56 um
 Starting utilization                      62.8%
 ========================================= ==================
 
@@ -46,7 +47,7 @@ needs, when the starting utilization leaves 63% by more than 1.5 points.
 
 The keep-out for the thermal sensor and process monitor is 20 x 20 um with
 its lower-left corner at 60% of the die width and 55% of its height, at
-(177.876, 108.702) um. It is built of the parts below.
+(180.792, 110.484) um. It is built of the parts below.
 
 ======================== ===================================================
 Part                     Effect

@@ -232,7 +232,8 @@ per-macro fail flags return as qualified data with the acknowledge.
 =====================
 
 The die is a 3:2 rectangle whose area comes from 63% utilization of the
-synthesized cells and the macros. Data flows from west to east: the
+synthesized cells and the macros. At RTL freeze it was fixed at
+301.32 x 200.88 um (62.8% at the start of placement). Data flows from west to east: the
 position cache sits at the west edge beside the input pins, the clip
 store in the centre south with the loop logic between its two columns,
 the descriptor macros in the centre north, the setup pipe in the centre
@@ -301,3 +302,12 @@ interface document. Its runs are listed in the testbench's own document.
 The ordering protocol is model-checked in Murphi, and each counterexample
 of its broken variants is a directed test of the ordering units. Each
 arithmetic unit has a unit test against the model's operators.
+
+11 RTL freeze
+=============
+
+The RTL is frozen at commit 431372d, with ``PIPES`` = 1, line coverage of
+98.6% and branch coverage of 98.3% over the testbench's runs. The outline
+is fixed at 301.32 x 200.88 um, a 3:2 rectangle at 62.8% starting
+utilization. A later RTL change needs a reason from a report, a review or
+a failing test, and is recorded in runs/.

@@ -48,8 +48,8 @@ export GDS_ALLOW_EMPTY = fake.*
 # ----------------------------------------------------------------------------
 # Derived in the floorplan document (Ganzhou-CSU floorplan and power grid,
 # sections 1 and 2)
-export DIE_WIDTH     = 296.46
-export DIE_HEIGHT    = 197.64
+export DIE_WIDTH     = 301.32
+export DIE_HEIGHT    = 200.88
 export CORE_MARGIN   = 2.16
 export DIE_AREA      = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA     = $(CORE_MARGIN) $(CORE_MARGIN) \

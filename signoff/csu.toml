@@ -217,3 +217,21 @@ sources.VSS = [
   ["M9", 277.0, 129.0],
   ["M9", 277.0, 133.0]
 ]
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_regs.commit_req", "u_apb_regs.bist_req", "u_apb_regs.commit_ack", "u_apb_regs.bist_ack"]
+modes  = ["func"]
+reason = "four-phase request and acknowledge of the commit and BIST handshakes, each through a two-flop csu_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.shadow_*"]
+modes  = ["func"]
+reason = "shadows are held still while a commit is busy (writes get PSLVERR) and are copied only after the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.bist_fail_core"]
+modes  = ["func"]
+reason = "the fail flags are held from the end of the test and read only after the synchronized acknowledge is seen"

@@ -30,8 +30,8 @@ PIN_EDGES = [
 # east and R0 (N) west
 ORIENTATION = [
     (r"g_pcache\[\d\]\.g_half\[\d\]", lambda first, second: "FN"),
-    (r"g_clipstore\[(\d)\]", lambda first, second: "FN" if int(first) < 3 else "N"),
-    (r"g_desc\[(\d)\]", lambda first, second: "FN" if first == "0" else "N"),
+    (r"g_clipstore\[(\d)\]", lambda first, second: "N"),
+    (r"g_desc\[(\d)\]", lambda first, second: "N"),
     (r"g_pktq\[(\d)\]\.g_part\[\d\]", lambda first, second: "FN" if first == "0" else "N"),
 ]
 
@@ -367,7 +367,7 @@ def check_macros(checker, layout, sizes):
     checker.check(not wrong, "SRAM pins face their logic", "; ".join(wrong[:3]))
     checker.check(not off_track, "SRAM pins on M4 tracks", "; ".join(off_track[:3]))
 
-    # Facing pairs: the west one faces east and lies west of the other
+    # Clip-store columns: the first lies west of the second, with a channel
     boxes = {name: component_box(layout, sizes, name) for name in names}
     facing = []
     for name in names:
@@ -376,7 +376,7 @@ def check_macros(checker, layout, sizes):
             partner = name.replace("[%s]" % match.group(1), "[%d]" % (int(match.group(1)) + 3), 1)
             if partner in boxes and boxes[name] and boxes[partner] and boxes[name][2] > boxes[partner][0]:
                 facing.append(name)
-    checker.check(not facing, "clip store columns face each other", ", ".join(facing))
+    checker.check(not facing, "clip store columns side by side, west to east", ", ".join(facing))
 
 
 def check_supply(checker, layout, config):
@@ -390,6 +390,11 @@ def check_supply(checker, layout, config):
     high = [net for net, segments in layout.routed_layers.items()
             if any(layer in SUPPLY_LAYERS for layer, _ in segments)]
     checker.check(not high, "no signal wire on M8 or M9", ", ".join(high[:4]))
+
+
+# Cells that timing repair puts into chains and trees: buffers, hold
+# buffers and inverters (in pairs, so the function is kept)
+REPEATERS = ("BUF", "HB", "INV")
 
 
 def check_scan(checker, layout):
@@ -422,7 +427,7 @@ def check_scan(checker, layout):
             for inst, pin, master in loads.get(current, []):
                 if master.startswith("SDFH") and pin == "SI":
                     found.append(inst)
-                elif master.startswith("BUF") and pin == "A":
+                elif master.startswith(REPEATERS) and pin == "A":
                     queue.append(pin_of[inst].get("Y"))
         return found
 
@@ -464,7 +469,7 @@ def check_scan(checker, layout):
                         if output_of.get(net) == "scan_out[%d]" % index:
                             ended = True
                         for inst, pin, master in loads.get(net, []):
-                            if master.startswith(("BUF", "INV")):
+                            if master.startswith(REPEATERS):
                                 queue.append(pin_of[inst].get("Y"))
                 else:
                     problems.append("chain %d forks after %d flops" % (index, len(chain)))
@@ -503,7 +508,7 @@ def check_scan(checker, layout):
         for inst, pin, master in loads.get(net, []):
             if pin == "SE" and master.startswith("SDFH"):
                 reached.add(inst)
-            elif master.startswith("BUF") and pin == "A":
+            elif master.startswith(REPEATERS) and pin == "A":
                 queue.append(pin_of[inst].get("Y"))
     checker.check(reached == flops, "scan_en reaches every scan enable", "%d of %d" % (len(reached), len(flops)))
 
