@@ -15,3 +15,4 @@ route-fix4,fa69ba2+unmirrored,route,-151.0,,1.0,,0,56477,clip store and descript
 route-fix5,fa69ba2+R180,route,,,,,357,56477,left clip-store column R180: 357 violations at the pin edge
 route-final1,9109bfe,route,-67.5,-24940,0.8,0,0,56477,sign-off timing group on the extracted layout; 922 endpoints miss (reciprocal to multiplier); hold met; electrical met
 route-final2,606ea98,route,22.5,0,9.8,0,0,56477,flow report on the extracted layout after the w-floor tree; placed +10.7 ps; after tree +4.0 ps; router clean; SLVT 28.2%; 141794 cells placed
+signoff-timing-final2,606ea98,route,29.7,0,9.9,0,0,56477,sign-off timing group passes every item in func and shift at SS TT FF
