@@ -417,13 +417,16 @@ def check_scan(checker, layout):
     plain = [name for name, (master, _, _) in layout.components.items() if re.match(r"^DFF", master)]
     checker.check(not plain, "every flip-flop is a scan flip-flop", "%d plain, such as %s" % (len(plain), ", ".join(plain[:3])))
 
-    def through_buffers(net, seen_limit=64):
+    def through_buffers(net):
         """Scan input pins reached from a net through buffers."""
         found = []
         queue = [net]
-        while queue and seen_limit:
-            seen_limit -= 1
+        seen = set()
+        while queue:
             current = queue.pop()
+            if current in seen:
+                continue
+            seen.add(current)
             for inst, pin, master in loads.get(current, []):
                 if master.startswith("SDFH") and pin == "SI":
                     found.append(inst)
