@@ -77,6 +77,14 @@ dict for {key inst} $position_cache {
 set centre [expr {$core_left + 0.36 * $core_width}]
 lassign [master_size $clip_store] width height
 set channel     18.0
+
+# The east column's pin edge keeps the phase, against the core's edge and
+# the 10.8 um repeat of the M5 and M7 straps, at which it routed clean. At
+# the frozen outline the unsnapped edge fell 1.75 um east of it and left
+# 1,145 router violations along that edge.
+set east_edge  [expr {$centre + $channel / 2 - $core_left - 6.17}]
+set east_edge  [expr {$core_left + 6.17 + 10.8 * round($east_edge / 10.8)}]
+set centre     [expr {$east_edge - $channel / 2}]
 set south_strip 10.0
 set gap         2.0
 
