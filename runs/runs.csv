@@ -18,3 +18,4 @@ route-final2,606ea98,route,22.5,0,9.8,0,0,56477,flow report on the extracted lay
 signoff-timing-final2,606ea98,route,29.7,0,9.9,0,0,56477,sign-off timing group passes every item in func and shift at SS TT FF
 route-frozen1,75cdd49,route,,,,0,1145,58378,frozen outline 301.32 x 200.88: east clip-store column moved to x 118.08 and left 1145 violations on its pin edge
 route-final3,d1060de,route,11.6,0,7.4,0,0,58378,frozen outline; east column snapped to the strap phase; placed +20.3 ps; after tree +2.9 ps; hold +15.9 SS; router clean; SLVT 27.5%; 141809 cells placed
+signoff-timing-final3,d1060de,route,20.5,0,2.5,0,0,58378,sign-off timing group at the frozen outline: every slack item passes in func and shift at SS TT FF
