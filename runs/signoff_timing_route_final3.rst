@@ -28,6 +28,17 @@ Every item passed. The lines below are taken from its report.
    PASS  corners      11 of 11 items passed, 832 s
 
 The SRAMs have typical-only views, so paths through them are estimates.
-The clocks, sdc, constrained and exceptions checks of the group were
-still running when this record was written; the early run in CI holds
-the last three on every landing.
+The clocks, sdc, constrained and exceptions checks of the group passed
+too, so the whole timing group passed (SIGNOFF PARTIAL, 8 checks, 34
+minutes at four cores). Clock-pin slew at TT was 32.9 ps at most (limit
+60), and the core_clk port registers lay within 18.3 ps of the mean
+arrival at SS (limit 41.7).
+
+.. code-block:: text
+
+
+   PASS  clocks       16 of 16 items passed, 2050 s
+   PASS  constrained  19 of 19 items passed, 2051 s
+   PASS  exceptions   3 of 3 items passed, 2051 s
+   PASS  sdc          21 of 21 items passed, 2051 s
+   SIGNOFF PARTIAL csu (not signed off): 8 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, r
