@@ -607,9 +607,15 @@ module csu_clip_engine
       .gclk    (entry_gclk)
     );
 
+    // One register per entry, each on its own gated clock; kept out of an
+    // array so that no reader takes the entries for one multi-clock memory.
+    logic [CVTX_W-1:0] vertex;
+
     always_ff @(posedge entry_gclk) begin
-      buffer_vertex[e] <= kept_here ? read_vertex : write_data[CVTX_W-1:0];
+      vertex <= kept_here ? read_vertex : write_data[CVTX_W-1:0];
     end
+
+    assign buffer_vertex[e] = vertex;
 
     always_ff @(posedge clk) begin
       if (rst) begin
