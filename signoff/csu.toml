@@ -63,6 +63,19 @@ modes  = ["func"]
 reason = "both reset pins are asynchronous and enter through their own three-flop synchronizer"
 
 # ----------------------------------------------------------------------------
+# Inputs that the interface specification ignores
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pprot"]
+reason = "the interface specification (Ports) states APB protection is ignored: the registers have no secure or privileged view"
+
+[[allow]]
+what   = "unread_input"
+names  = ["vtx_data[138]", "vtx_data[139]", "vtx_data[140]", "vtx_data[141]", "vtx_data[142]", "vtx_data[143]"]
+reason = "bits 143:138 of a vertex write are reserved and ignored (interface specification, Vertex write)"
+
+# ----------------------------------------------------------------------------
 # Port budgets beyond the specification's functional ones
 # ----------------------------------------------------------------------------
 # Stitched chains reach flops in the functional mode too
