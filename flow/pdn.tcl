@@ -23,22 +23,26 @@ add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.096 -pitch 2.70 -off
 add_pdn_stripe -grid core -layer M6 -width 0.576 -spacing 0.192 -pitch 5.40 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 1.088 -spacing 0.480 -pitch 5.40 -offset 2.000
 
-# The mesh follows the bumps: a VDD and a VSS strap on M8 lie 1 um below and
-# above every bump row's centre, and the same pair on M9 beside every bump
-# column, so each bump of the checkerboard lands on a strap of its own net.
+# The mesh follows the bumps. M8 and M9 carry no signals, so both are filled
+# with 2 um straps (the layers' widest) that alternate VDD and VSS, a pair
+# every eighth of the bump pitch. A bump row or column centre lies in the gap
+# of a pair, so a bump of either net covers two or three straps of its own
+# net. With one pair every quarter pitch the sign-off drop on VSS was 3.1%
+# against 2.4% (runs/signoff_layout_final3.rst).
 set core        [[ord::get_db_block] getCoreArea]
 set core_left   [ord::dbu_to_microns [$core xMin]]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
-# M8 and M9 carry no signals, so the pair repeats every quarter of the bump
-# pitch. With one pair a bump row the early drop estimate read 36%.
 set mesh_width  2.0
-set mesh_gap    2.0
-set mesh_pitch  [expr {$::env(BUMP_PITCH) / 4.0}]
+set mesh_gap    1.12
+set mesh_pitch  [expr {$::env(BUMP_PITCH) / 8.0}]
+# first VDD strap below or left of the first bump line, inside the core
+set mesh_first  [expr {$::env(BUMP_OFFSET) - $mesh_gap / 2 - $mesh_width}]
+while {$mesh_first - $mesh_pitch > $core_left} { set mesh_first [expr {$mesh_first - $mesh_pitch}] }
 
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_gap -pitch $mesh_pitch \
-  -offset [expr {$::env(BUMP_OFFSET) - $mesh_gap / 2 - $mesh_width - $core_bottom}]
+  -offset [expr {$mesh_first - $core_bottom}]
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_gap -pitch $mesh_pitch \
-  -offset [expr {$::env(BUMP_OFFSET) - $mesh_gap / 2 - $mesh_width - $core_left}]
+  -offset [expr {$mesh_first - $core_left}]
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
