@@ -1,10 +1,11 @@
 # ============================================================================
-# tools.mk : synthesis, layout and equivalence commands
+# tools.mk : synthesis, layout, simulation and equivalence commands
 # ============================================================================
 
 SYNTH_EXE  ?= gatesyn
 LAYOUT_EXE ?= /usr/local/bin/laypnr
 EQUIV_EXE  ?= eqcheck
+SIM_EXE    ?= poppy
 
 TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
@@ -29,6 +30,13 @@ LAYOUT_FLOW_VARS = OPENROAD_EXE=$(LAYOUT_EXE)
 define run_layout_script
 $(2) $(LAYOUT_EXE) -exit -no_init $(1)
 endef
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+# Unit testbenches are built with Verilator's options; the runner adds the
+# top, the file list, the build folder and the parameters
+UNIT_SIM ?= $(SIM_EXE) verilate --binary --timing -j 4 -Wno-fatal
 
 # ----------------------------------------------------------------------------
 # Libraries
