@@ -118,7 +118,12 @@ export TNS_END_PERCENT    = 100
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco.tcl
 export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final.tcl
+
+# Margins of the repair on the routed layout (ps)
+export ECO_SETUP_MARGIN      = 5
+export ECO_HOLD_MARGIN       = 8
 
 # ----------------------------------------------------------------------------
 # Run

@@ -21,7 +21,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
 add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.096 -pitch 2.70 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.576 -spacing 0.192 -pitch 5.40 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 1.088 -spacing 0.480 -pitch 5.40 -offset 2.000
+# The deck caps an M7 strap at 0.64 um wide, and allows only widths that are
+# odd multiples of 32 nm, so M7 takes 0.544 um straps twice as often
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.240 -pitch 2.70 -offset 2.000
 
 # The mesh follows the bumps. M8 and M9 carry no signals, so both are filled
 # with 2 um straps (the layers' widest) that alternate VDD and VSS, a pair
