@@ -3,7 +3,8 @@
 # ============================================================================
 
 SHELL     := /bin/bash
-NUM_CORES ?= 4
+# The layout repeats exactly only at one thread count, so it is fixed
+NUM_CORES := 4
 export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
@@ -27,7 +28,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*' \
          -o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
 
-.PHONY: all synth floorplan place cts route gds model test ci function signoff picture early equivalence place-report ir-estimate route-check route-check-fixture \
+.PHONY: all synth floorplan place cts route gds model test ci unit function signoff clock-report bump-sources picture early equivalence place-report ir-estimate route-check route-check-fixture \
         floorplan-check floorplan-check-fixture clean FORCE
 
 all: place
@@ -42,7 +43,7 @@ STAGE_INPUTS_floorplan = flow/config.mk flow/pins.tcl flow/floorplan.tcl flow/sc
                          flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl tools/tools.mk
 STAGE_INPUTS_place     = flow/scan_stitch.tcl
 STAGE_INPUTS_cts       = flow/cts.tcl flow/post_cts.tcl
-STAGE_INPUTS_route     = flow/final.tcl
+STAGE_INPUTS_route     = flow/eco.tcl flow/final.tcl
 
 $(STAMPS)/synth.sum: $(FILE_LIST)
 
@@ -144,12 +145,16 @@ equivalence: $(RESULTS)/6_final.gds $(BUILD)/synth/csu.v
 	$(call write_equivalence_job,$(EQUIV_DIR),csu_placed.v)
 	$(call run_equivalence,$(EQUIV_DIR))
 
+# Every unit testbench, in each of its configurations
+unit:
+	UNIT_SIM='$(UNIT_SIM)' python3 tests/unit/run.py --out build/unit
+
 # Mutants, coverage and the goals run with the bench since RTL freeze
 function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants,goals -j $(NUM_CORES) --out build/signoff/function
 
 # Every step runs, so that one report shows all that failed
-CI_STEPS = function place early floorplan-check floorplan-check-fixture route-check route-check-fixture equivalence
+CI_STEPS = unit function place early floorplan-check floorplan-check-fixture route-check route-check-fixture equivalence
 
 ci:
 	@passed=0; failed=0; \
@@ -162,9 +167,6 @@ ci:
 	test $$failed -eq 0
 
 test: ci
-
-signoff: gds
-	$(SIGNOFF)
 
 model:
 	model/murphi/run.sh
@@ -228,6 +230,9 @@ check-fixtures:
 	  $(CHECKS)/fixtures/slew $(FIXTURES)/clock_slew_tree.def limit=$(FIXTURES)/clock_slew_limit.sdc
 	$(EXPECT) 0 $(CHECKS)/fixtures/slew_free.log -p '^No set_max_transition -clock_path' -- tests/checks/clock_slew.sh \
 	  $(CHECKS)/fixtures/slew_free $(FIXTURES)/clock_slew_tree.def free=$(FIXTURES)/clock_slew_free.sdc
+	$(EXPECT) 1 $(CHECKS)/fixtures/unit.log -p '^FAIL  fp_add ' -p 'mismatch: got 40400000 expected 40400001' \
+	  -p '^unit: 0 passed, 1 failed' -- env UNIT_SIM='$(UNIT_SIM)' python3 tests/unit/run.py \
+	  --out $(CHECKS)/fixtures/unit --only fp_add --vectors tests/fixtures/unit/wrong_sum
 
 # ----------------------------------------------------------------------------
 # Routed layout
@@ -252,3 +257,39 @@ route-check-fixture:
 	else \
 	  cat $(BUILD)/route_case.log; echo "route check failed the case for another reason"; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Clock tree and utilization of the routed layout
+# ----------------------------------------------------------------------------
+# Registers within the tree's 30 ps bound of their mean; SRAM clock pins
+# 40 ps ahead of it, within 20 ps (Floorplan, Clock tree)
+clock-report: $(RESULTS)/6_final.gds
+	@mkdir -p $(CHECKS)
+	$(call run_layout_script,flow/clock_report.tcl,DESIGN_DB=$(RESULTS)/6_final.odb \
+	  DESIGN_SDC=$(RESULTS)/6_final.sdc DESIGN_SPEF=$(RESULTS)/6_final.spef REPORT=$(CHECKS)/clock_report.txt \
+	  SLOW_LIB_FILES="$(SLOW_LIBS)" SKEW_BOUND_PS=30 SRAM_LEAD_PS=40 SRAM_LEAD_TOLERANCE_PS=20)
+
+# ----------------------------------------------------------------------------
+# Bump feed points
+# ----------------------------------------------------------------------------
+# Rewrites the feed points in signoff/csu.toml from the routed grid; commit
+# the result with any change of the grid
+bump-sources: $(RESULTS)/6_final.gds
+	python3 flow/bump_sources.py $(RESULTS)/6_final.def --config signoff/csu.toml
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The whole sign-off run, then the project's own checks on the final layout.
+# Two jobs keep the run inside the machine's memory at this size.
+SIGNOFF_JOBS ?= 2
+OWN_CHECKS    = check-x check-slvt check-scan check-clock-slew clock-report power-ratios check-fixtures
+
+signoff: $(RESULTS)/6_final.gds
+	@status=0; \
+	$(SIGNOFF) -j $(SIGNOFF_JOBS) --out build/signoff/csu || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  echo "=== $$check"; \
+	  $(MAKE) --no-print-directory $$check CHECK_DEF=$(RESULTS)/6_final.def || { status=1; echo "=== $$check failed"; }; \
+	done; \
+	exit $$status
