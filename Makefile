@@ -204,7 +204,7 @@ MODE_SDC   = func=constraints/csu_func.sdc shift=constraints/csu_shift.sdc
 FIXTURES   = tests/fixtures/checks
 EXPECT     = tests/checks/expect.sh
 
-.PHONY: check-x check-slvt check-scan check-clock-slew check-fixtures
+.PHONY: check-x check-slvt check-scan check-clock-slew check-fixtures power-ratios
 
 check-x:
 	status=0; tools/checks/x_check.sh rtl $(CHECKS)/x_rtl $(RTL_FILES) || status=1; \
@@ -218,6 +218,23 @@ check-scan:
 
 check-clock-slew:
 	tests/checks/clock_slew.sh $(CHECKS)/clock_slew $(CHECK_DEF) $(MODE_SDC)
+
+# Power of the routed layout at full load, partial load and idle
+POWER_LOADS        := full partial idle
+POWER_OUT           = build/signoff/power_$(1)
+POWER_ARGS_full    := -D workload=test=workload -D power_from=workload_start_ns -D power_to=workload_end_ns
+POWER_ARGS_partial := -D workload=test=partial -D power_from=partial_start_ns -D power_to=partial_end_ns
+POWER_ARGS_idle    := -D workload=test=idle -D power_from=idle_start_ns -D power_to=idle_end_ns
+
+# A run that fails leaves no report behind, so the ratios fail on it too
+power-ratios:
+	@mkdir -p $(CHECKS)
+	status=0; \
+	$(foreach load,$(POWER_LOADS),rm -rf $(call POWER_OUT,$(load)); \
+	  $(SIGNOFF) --only power $(POWER_ARGS_$(load)) -j 2 --out $(call POWER_OUT,$(load)) || status=1; ) \
+	python3 tests/checks/power_ratios.py $(foreach load,$(POWER_LOADS),$(call POWER_OUT,$(load))/report.json) \
+	  > $(CHECKS)/power_ratios.txt || status=1; \
+	cat $(CHECKS)/power_ratios.txt; exit $$status
 
 check-fixtures:
 	$(EXPECT) 1 $(CHECKS)/fixtures/x.log -p 'X CHECK FAIL: vtx_ready is x' -- \
@@ -233,6 +250,15 @@ check-fixtures:
 	$(EXPECT) 1 $(CHECKS)/fixtures/unit.log -p '^FAIL  fp_add ' -p 'mismatch: got 40400000 expected 40400001' \
 	  -p '^unit: 0 passed, 1 failed' -- env UNIT_SIM='$(UNIT_SIM)' python3 tests/unit/run.py \
 	  --out $(CHECKS)/fixtures/unit --only fp_add --vectors tests/fixtures/unit/wrong_sum
+	$(EXPECT) 0 $(CHECKS)/fixtures/power.log -p '^POWER RATIOS PASS: partial 42.9% (limit 45.0%), idle 12.0%' -- \
+	  python3 tests/checks/power_ratios.py $(addprefix $(FIXTURES)/power/,full.json partial.json idle.json)
+	$(EXPECT) 1 $(CHECKS)/fixtures/power_idle.log -p '^idle .* 18.0%   15.0%  FAIL' \
+	  -p '^POWER RATIOS FAIL: idle standard-cell power is 18.0% of full load, over 15.0%' -- \
+	  python3 tests/checks/power_ratios.py $(addprefix $(FIXTURES)/power/,full.json partial.json idle_over.json)
+	$(EXPECT) 1 $(CHECKS)/fixtures/power_figure.log -p '^POWER RATIOS FAIL: partial report .* has no figure macro_power_mw' -- \
+	  python3 tests/checks/power_ratios.py $(addprefix $(FIXTURES)/power/,full.json partial_no_macro.json idle.json)
+	$(EXPECT) 1 $(CHECKS)/fixtures/power_layouts.log -p '^POWER RATIOS FAIL: the idle and full reports .* of build/flow/.*/6_final.def' -- \
+	  python3 tests/checks/power_ratios.py $(addprefix $(FIXTURES)/power/,full.json partial.json idle_other_layout.json)
 
 # ----------------------------------------------------------------------------
 # Routed layout

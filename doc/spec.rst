@@ -249,6 +249,25 @@ sign-off configuration holds. Each SRAM counts 3 mW throughout the
 full-load workload. Each rail's bumps are about 70 um apart at about
 3 W/mm2, so the grid was sized from an estimate at placement.
 
+Power is judged on three workloads of the testbench, on the final netlist
+with extracted parasitics, and standard-cell power leaves the macros out.
+The loads are given in the table below. The peak rate of a build is one
+unclipped triangle every three cycles for each setup pipe (one a cycle at
+three pipes, the rate of the throughput goal), and partial load is a third
+of it. At ``PIPES`` = 1 that is one triangle every nine cycles. Arrivals at
+one triangle every three cycles would keep the only pipe as busy as at
+full load.
+
+============ ================================================== ==============
+Load         Workload                                           Standard-cell
+                                                                power
+============ ================================================== ==============
+full         ``workload`` run, one triangle in sixteen clipped  100%
+partial      ``partial`` run, unclipped triangles arriving at   at most 45%
+             random with probability ``PIPES``/9 a cycle
+idle         ``idle`` run, clocks running, no traffic           at most 15%
+============ ================================================== ==============
+
 9 Budgets
 =========
 
@@ -311,3 +330,15 @@ The RTL is frozen at commit 431372d, with ``PIPES`` = 1, line coverage of
 is fixed at 301.32 x 200.88 um, a 3:2 rectangle at 62.8% starting
 utilization. A later RTL change needs a reason from a report, a review or
 a failing test, and is recorded in runs/.
+
+One change has been made since the freeze, given in the table below.
+
+======== ============================================ =============================================
+Commit   Change                                       Reason
+======== ============================================ =============================================
+cc6b963  Clip engine output buffer: each entry is a   The sign-off rtl check read the array of
+         register of its own in the generate block,   entries, each on its own gated clock, as one
+         not an element of one array. The logic is    memory with incompatible write clocks and
+         unchanged.                                   stopped (run record of the sign-off layout,
+                                                      logic, decks and gate groups).
+======== ============================================ =============================================
