@@ -204,11 +204,16 @@ MODE_SDC   = func=constraints/csu_func.sdc shift=constraints/csu_shift.sdc
 FIXTURES   = tests/fixtures/checks
 EXPECT     = tests/checks/expect.sh
 
-.PHONY: check-x check-slvt check-scan check-clock-slew check-fixtures power-ratios
+.PHONY: check-x check-idle-sram check-slvt check-scan check-clock-slew check-fixtures power-ratios
 
 check-x:
 	status=0; tools/checks/x_check.sh rtl $(CHECKS)/x_rtl $(RTL_FILES) || status=1; \
 	tools/checks/x_check.sh netlist $(CHECKS)/x_netlist $(X_NETLIST) || status=1; exit $$status
+
+# No macro enable high or unknown in 4,000 cycles without traffic
+check-idle-sram:
+	status=0; tools/checks/idle_sram.sh rtl $(CHECKS)/idle_sram_rtl $(RTL_FILES) || status=1; \
+	tools/checks/idle_sram.sh netlist $(CHECKS)/idle_sram_netlist $(X_NETLIST) || status=1; exit $$status
 
 check-slvt:
 	python3 tests/checks/vt_share.py $(CHECK_DEF) --design design.json --limit 32
@@ -239,6 +244,8 @@ power-ratios:
 check-fixtures:
 	$(EXPECT) 1 $(CHECKS)/fixtures/x.log -p 'X CHECK FAIL: vtx_ready is x' -- \
 	  tools/checks/x_check.sh rtl $(CHECKS)/fixtures/x $(FIXTURES)/x_unreset_csu.sv rtl/csu_reset_sync.sv
+	$(EXPECT) 1 $(CHECKS)/fixtures/idle_sram.log -p '^IDLE SRAM FAIL: g_pktq\[1\]\.g_part\[2\]\.u_ram\.u_macro ce_in at' -- \
+	  env IDLE_SRAM_PLUSARGS=+force_enable tools/checks/idle_sram.sh rtl $(CHECKS)/fixtures/idle_sram $(RTL_FILES)
 	$(EXPECT) 1 $(CHECKS)/fixtures/slvt.log -p 'SLVT is 40.0%' -- \
 	  python3 tests/checks/vt_share.py $(FIXTURES)/slvt_share_40.v --design design.json
 	$(EXPECT) 1 $(CHECKS)/fixtures/scan.log -p 'chain 9: after 1 flops' -p '^  9 .* none  FAIL' -- \
@@ -309,7 +316,7 @@ bump-sources: $(RESULTS)/6_final.gds
 # The whole sign-off run, then the project's own checks on the final layout.
 # Two jobs keep the run inside the machine's memory at this size.
 SIGNOFF_JOBS ?= 2
-OWN_CHECKS    = check-x check-slvt check-scan check-clock-slew clock-report power-ratios check-fixtures
+OWN_CHECKS    = check-x check-idle-sram check-slvt check-scan check-clock-slew clock-report power-ratios check-fixtures
 
 signoff: $(RESULTS)/6_final.gds
 	@status=0; \
