@@ -154,7 +154,7 @@ function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants,goals -j $(NUM_CORES) --out build/signoff/function
 
 # Every step runs, so that one report shows all that failed
-CI_STEPS = unit function place early floorplan-check floorplan-check-fixture route-check route-check-fixture equivalence
+CI_STEPS = unit function check-fixtures place early floorplan-check floorplan-check-fixture route-check route-check-fixture equivalence
 
 ci:
 	@passed=0; failed=0; \

@@ -119,13 +119,11 @@ scan_en, scan_mode, scan_in[15:0], scan_out[15:0]   south    52% to 80%
 ============
 
 VDD and VSS bumps alternate in a checkerboard on a 50 um pitch from (25, 25)
-um, with VDD at the first site. A VDD and a VSS strap of the M8 layer lie
-1 um below and above the centre line of every bump row, and the same pair
-of M9 straps beside every bump column, so each bump lands on a strap of its
-own net. Because M8 and M9 carry no signals, the pair repeats every quarter
-of the bump pitch. M9 holds the block's supply pins. The layers are listed
-below. The grid was widened from its first version after the early drop
-estimate (see runs/).
+um, with VDD at the first site. M8 and M9 carry no signals, so both are
+filled with 2 um straps, the layers' widest, which alternate VDD and VSS in
+pairs every 6.25 um (an eighth of the bump pitch). Every bump row and
+column centre lies in the 1.12 um gap of a pair. M9 holds the block's
+supply pins. The layers are listed below.
 
 ====== ========== ============ =========== =========================
 Layer  Direction  Width (um)   Pitch (um)  Use
@@ -133,10 +131,34 @@ Layer  Direction  Width (um)   Pitch (um)  Use
 M1, M2 horizontal 0.018        0.54        rails along the rows
 M5     vertical   0.216        2.70        straps, also over the SRAMs
 M6     horizontal 0.576        5.40        straps
-M7     vertical   1.088        5.40        straps joining M6 to M8
-M8     horizontal 2.0          12.5 (pair) bump mesh
-M9     vertical   2.0          12.5 (pair) bump mesh, supply pins
+M7     vertical   0.544        2.70        straps joining M6 to M8
+M8     horizontal 2.0          6.25 (pair) bump mesh
+M9     vertical   2.0          6.25 (pair) bump mesh, supply pins
 ====== ========== ============ =========== =========================
+
+The deck allows M7 no wider than 0.64 um, and only in odd multiples of
+32 nm, so M7 has 0.544 um straps at half the M6 pitch. The bump size is not
+specified. The drop analysis takes each bump as a 16 um square pad with vias
+to every M9 strap of its own net that lies wholly under it, which gives two
+or three straps a bump, fed at five points each along 14 um
+(``flow/bump_sources.py`` writes these points into the sign-off
+configuration from the routed DEF). The grid was widened twice, after the
+early drop estimate and after the first sign-off drop analysis (see runs/).
+
+The drop depends on that footprint. The sign-off analysis of the final
+layout at full load gives the figures below, with the stated pad and with
+one feed point a bump on the strap nearest its centre.
+
+=============================== ========== ========== ===========
+Feed points                     VDD        VSS        Limit
+=============================== ========== ========== ===========
+16 um pad, every strap under it 1.34%      1.34%      2.4%
+one point a bump                4.24%      2.40%      2.4%
+=============================== ========== ========== ===========
+
+A bump that feeds the grid at one point would break the limit on VDD, so
+the integration must give each bump vias to the straps under its whole
+pad.
 
 The SRAM supply pins are M4 bars across each macro and are reached from the
 core's M5 straps. The vias from M6 to M7 use a cut pitch of 0.078 um and

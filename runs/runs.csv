@@ -19,3 +19,9 @@ signoff-timing-final2,606ea98,route,29.7,0,9.9,0,0,56477,sign-off timing group p
 route-frozen1,75cdd49,route,,,,0,1145,58378,frozen outline 301.32 x 200.88: east clip-store column moved to x 118.08 and left 1145 violations on its pin edge
 route-final3,d1060de,route,11.6,0,7.4,0,0,58378,frozen outline; east column snapped to the strap phase; placed +20.3 ps; after tree +2.9 ps; hold +15.9 SS; router clean; SLVT 27.5%; 141809 cells placed
 signoff-timing-final3,d1060de,route,20.5,0,2.5,0,0,58378,sign-off timing group at the frozen outline: every slack item passes in func and shift at SS TT FF
+signoff-groups-final3,d1060de,route,,,,0,108,58378,layout logic decks gatesim groups on route-final3: VSS drop 3.12% (2.4 allowed); drc M7.W.2 on every 1.088 um M7 strap; rtl check could not read the clip buffer; 9 unread inputs; lvs gatesim equiv crossings pass
+ir-mesh,d4f74a9,route,,,,0,,58378,M8/M9 filled with 2 um straps a pair every 6.25 um and bumps feeding every own strap under a 16 um pad: drop 1.34% VDD 1.32% VSS at 227 mW (layout of 793b2b0 built at 6 threads)
+route-final4,e0aa8e4,route,3.8,0,13.4,0,0,58378,0.544 um M7 straps; routed-layout repair: setup -1.1 to +3.9 ps SS and hold -1.9 to +13.4 ps FF; 6080 nets rerouted; router clean; registers within 18.7 ps of the mean; 4 SRAM taps outside 40 +- 20 ps
+signoff-final4,f688e3f,route,11.6,0,13.3,0,0,58378,whole sign-off run on route-final4: SIGNOFF PASS (28 passed; frozen antenna rebuilt levels faults record not applicable); drop 1.34%; 226.6 mW; mutants 28/30 and 18/20 with 4 survivors
+power-final4,9377d2b,route,,,,,,58378,power on route-final4 over each run's window: full 230.7 mW (70.8 standard cell); partial at PIPES/9 a cycle 41.8%; idle 3.6%; partial at 1/3 a cycle was 93.1% on route-final3
+ir-onepoint,9377d2b,route,,,,,,58378,drop with one feed point a bump on the nearest strap: VDD 4.24% VSS 2.40% at 230.7 mW (limit 2.4%); the 16 um pad gives 1.34%
