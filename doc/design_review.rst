@@ -51,8 +51,8 @@ R10   A setup pipe needs about 15 multipliers, two reciprocals and   high     Op
 R11   Macro clocks tapped 60 ps late need about 118 ps of hold after high     Macro clock pins are tapped about 40 ps early, with the six    Hold at FF and SS after the clock tree, with the count of hold
       the launching edge on 3,186 macro inputs.                               clip-store macros on one tap.                                  buffers at macro inputs: 3 after the tree, against 261 with
                                                                                                                                              stock SRAM taps (runs/).
-R12   At a third of peak rate every pipe's root gate stays open, so  medium   Each setup-pipe stage and clip datapath stage is gated by its  Partial-load power report on the final netlist. Not run yet.
-      partial load draws 50 to 55% of full-load power.                        own valid bit through the gate wrapper.
+R12   At a third of peak rate every pipe's root gate stays open, so  medium   Each setup-pipe stage and clip datapath stage is gated by its  Partial-load power report on the final netlist (power-final4):
+      partial load draws 50 to 55% of full-load power.                        own valid bit through the gate wrapper.                        41.8% of full-load standard-cell power, idle 3.6%.
 ===== ============================================================== ======== ============================================================== ==============================================================
 
 3 Cases of the second reading
