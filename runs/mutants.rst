@@ -52,3 +52,33 @@ The second draw adds two survivors that were not yet answered: bit 5 of
 the classifier's Glo exponent sum stuck at 0 (more triangles sent to the
 clip engine, likely timing only) and bit 6 of the admission's ``issue - 1``
 inverted (admission may stall after same-bank triangles).
+
+3 Draw on ffc6ee1
+=================
+
+The draw on the RTL at commit ffc6ee1 caught 28 of 30 mutants (93.3%) and
+18 of 20 of the control mutants (90%). Each of its four survivors now has a
+test that fails with the mutant applied by hand and passes on the RTL.
+
+============================================ ============================== ============================== ================================================
+Mutant                                       Effect                         Test                           Result with the mutant
+============================================ ============================== ============================== ================================================
+csu_classifier: ``z[7:0] == 8'd0`` inverted  a vertex with z and w both     classifier: far-plane vectors  classifier FAIL: vector 43 got clip 0 with the
+in ``a_zero | field_below``                  negative reads as beyond the   with z <= w < 0 beside one     next triangle's tag, class 3 expected
+                                             far plane, so a triangle that  vertex beyond the plane, in
+                                             crosses the view volume is     each position
+                                             rejected
+csu_reorder_slots: ``without_taken[66]``     row 2 of bank 1 leaves the     order_p1 to order_p4: every    all 159 order runs FAIL: dispatch took slot 7,
+stuck 0 in the free map                      free map at the first bank 1   dispatch takes the lowest free row 3 of bank 1, where row 2 is the lowest free
+                                             dispatch; the bank holds 63    row of its bank
+                                             packets, and a deadlock once
+                                             a polygon waits on a full bank
+csu.sv: ``core_rst | vtx_valid | tri_valid`` the intake's clock runs in     idle check: unit clock-gate    Idle SRAM check (rtl) FAIL: u_cg_intake.u_icg
+stuck 1 in ``en_intake_q``                   every idle cycle; power only   enables low in both idle       ENA at 98294 ps, value 1
+                                                                            windows
+csu_intake_admission: bit 6 of               after a triangle of three or   admission_p1 to admission_p4:  all four FAIL: admit 0 in cycle 2 after a lone
+``issue - 1`` inverted                       more read cycles the last read admitted in every cycle after  triangle of 3 read cycles, then every other
+                                             reads 64 cycles late in every  a lone triangle of 1 to 7 read cycle
+                                             other cycle, and admission     cycles
+                                             stops in those cycles
+============================================ ============================== ============================== ================================================

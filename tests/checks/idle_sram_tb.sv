@@ -1,5 +1,5 @@
 // ============================================================================
-// idle_sram_tb.sv : no macro enabled while the block idles
+// idle_sram_tb.sv : no macro enabled, no unit clocked while idle
 // ============================================================================
 `timescale 1ps/1ps
 
@@ -11,6 +11,29 @@ package idle_sram_pkg;
   int    failures      = 0;
   int    enable_pins   = 0;
   string macro_names[$];
+  string gate_names[$];
+
+  // The unit clock gates of the top level, each open only while its unit
+  // has work. A netlist has no package, so the pipe gates go by their name.
+  localparam string PIPE_GATE_HEAD = "g_pipe_gate[";
+  localparam string PIPE_GATE_TAIL = "].u_cg_pipe.u_icg";
+
+  string unit_gates[$] = '{"u_cg_intake.u_icg", "u_cg_cls.u_icg", "u_cg_clip.u_icg", "u_cg_reorder.u_icg",
+                           "u_cg_oq.u_icg", "u_cg_mbist.u_icg", "g_pipe_gate[0].u_cg_pipe.u_icg"};
+
+  function automatic bit unit_gate(string name);
+    int head;
+    int tail;
+
+    foreach (unit_gates[i]) begin
+      if (unit_gates[i] == name) return 1'b1;
+    end
+    head = PIPE_GATE_HEAD.len();
+    tail = PIPE_GATE_TAIL.len();
+    return name.len() > head + tail
+        && name.substr(0, head - 1) == PIPE_GATE_HEAD
+        && name.substr(name.len() - tail, name.len() - 1) == PIPE_GATE_TAIL;
+  endfunction
 
   // The watcher's path less the bench, the block instance and its own name,
   // with the escapes of a flattened netlist taken out
@@ -82,10 +105,36 @@ module idle_sram_watch #(
 
 endmodule
 
+// Bound into every clock-gate cell, of which only the unit gates are watched
+module idle_gate_watch (
+  input logic clk,
+  input logic enable
+);
+
+  import idle_sram_pkg::*;
+
+  string name;
+  bit    watched;
+
+  initial begin
+    name    = macro_name($sformatf("%m"));
+    watched = unit_gate(name);
+    if (watched) gate_names.push_back(name);
+  end
+
+  always @(negedge clk) begin
+    if (watching && watched && enable !== 1'b0) begin
+      report($sformatf("%s ENA at %0t ps, value %b", name, $time, enable));
+    end
+  end
+
+endmodule
+
 bind fakeram_256x64     idle_sram_watch #("ce_in",  "we_in")  u_idle_watch (.clk(clk),  .first_enable(ce_in),  .second_enable(we_in));
 bind fakeram7_128x64    idle_sram_watch #("ce_in",  "we_in")  u_idle_watch (.clk(clk),  .first_enable(ce_in),  .second_enable(we_in));
 bind fakeram7_64x256    idle_sram_watch #("ce_in",  "we_in")  u_idle_watch (.clk(clk),  .first_enable(ce_in),  .second_enable(we_in));
 bind fakeregfile_128x64 idle_sram_watch #("ren_in", "wen_in") u_idle_watch (.clk(rclk), .first_enable(ren_in), .second_enable(wen_in));
+bind ICGx1_ASAP7_75t_L  idle_gate_watch                       u_idle_watch (.clk(CLK),  .enable(ENA));
 
 // ============================================================================
 // Bench
@@ -280,6 +329,18 @@ module idle_sram_tb;
     end
   endfunction
 
+  function automatic void expect_gates();
+    int found[string];
+
+    foreach (gate_names[i]) found[gate_names[i]]++;
+    foreach (unit_gates[i]) begin
+      if (!found.exists(unit_gates[i])) report($sformatf("clock gate %s not found", unit_gates[i]));
+    end
+    foreach (found[name]) begin
+      if (found[name] > 1) report($sformatf("clock gate %s found %0d times", name, found[name]));
+    end
+  endfunction
+
   // ==========================================================================
   // Fault for the check's own test
   // ==========================================================================
@@ -297,6 +358,24 @@ module idle_sram_tb;
       release dut.\g_pktq[1].g_part[2].u_ram.u_macro .ce_in;
 `else
       release dut.g_pktq[1].g_part[2].u_ram.u_macro.ce_in;
+`endif
+    end
+  end
+
+  initial begin
+    if ($test$plusargs("force_gate")) begin
+      wait (watching);
+      repeat (WINDOW_CYCLES / 2) @(posedge clk);
+`ifdef IDLE_SRAM_NETLIST
+      force dut.\u_cg_intake.u_icg .ENA = 1'b1;
+`else
+      force dut.u_cg_intake.u_icg.ENA = 1'b1;
+`endif
+      @(posedge clk);
+`ifdef IDLE_SRAM_NETLIST
+      release dut.\u_cg_intake.u_icg .ENA;
+`else
+      release dut.u_cg_intake.u_icg.ENA;
 `endif
     end
   end
@@ -319,6 +398,7 @@ module idle_sram_tb;
 
     #1;
     expect_macros();
+    expect_gates();
 
     // Both pins are low from power-up, and rst_n outlasts the APB side's
     // clearing of its request flags (Interface, Resets)
@@ -351,11 +431,11 @@ module idle_sram_tb;
     watch(WINDOW_CYCLES);
 
     if (failures > 0) begin
-      $error("IDLE SRAM FAIL: %0d faults on %0d macros, %0d enable pins, %0d idle cycles",
-             failures, macro_names.size(), enable_pins, idle_cycles);
+      $error("IDLE SRAM FAIL: %0d faults on %0d macros, %0d enable pins, %0d unit clock gates, %0d idle cycles",
+             failures, macro_names.size(), enable_pins, gate_names.size(), idle_cycles);
     end else begin
-      $display("IDLE SRAM PASS: %0d macros, %0d enable pins, %0d idle cycles",
-               macro_names.size(), enable_pins, idle_cycles);
+      $display("IDLE SRAM PASS: %0d macros, %0d enable pins, %0d unit clock gates, %0d idle cycles",
+               macro_names.size(), enable_pins, gate_names.size(), idle_cycles);
     end
     $finish;
   end

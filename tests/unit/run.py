@@ -100,6 +100,14 @@ def benches_and_runs():
         runs.append(Run(mbist, "fault_" + kind, ["+sram_fault=" + scope, "+expect_fail=%x" % flag],
                         r"PASS tb_mbist$"))
 
+    # Intake admission, at each pipe count
+    for pipes in range(1, 5):
+        bench = Bench("admission_p%d" % pipes, "intake", "admission.f", "tb_intake_admission",
+                      {"PIPE_COUNT": pipes}, None)
+        benches.append(bench)
+        runs.append(Run(bench, bench.name, [],
+                        r"PASS tb_intake_admission pipes %d, [1-9][0-9]* admitted cycles$" % pipes))
+
     # Ordering units, at each pipe count of the test list
     order_tests = read_order_tests(os.path.join(UNIT, "order", "tests.txt"))
     for pipes in range(1, 5):

@@ -94,6 +94,18 @@ def special_triangles(g_pattern):
     cases.append((on_plane,) * 3)
     cases.append(((f(-4.0), f(4.0), 0, f(4.0)),) * 3)
 
+    # far plane with z and w both negative, in each vertex position
+    # The vertex beyond the far plane clears every other outcode, and only
+    # the vertex with z <= w < 0 keeps the triangle off the far plane.
+    beyond_far   = (0, 0, f(1.0), f(0.9))
+    far_negative = (0, 0, f(-0.5), f(-1.0))
+    for z, w in ((-1.0, -0.5), (-2.0, -2.0), (-1e20, -3.0)):
+        not_far = (0, 0, f(z), f(w))
+        for position in range(3):
+            others = [beyond_far, far_negative]
+            triangle = others[:position] + [not_far] + others[position:]
+            cases.append(tuple(triangle))
+
     # guard band boundary: exactly Glo, one step above and below
     for w_value in (1.0, 3.0, 0.7, 123.456, 1e-20, 1e20):
         w_bits = f(w_value)

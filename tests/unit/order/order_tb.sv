@@ -773,6 +773,48 @@ module order_tb;
     end
   end
 
+  // ---------------------------------------------------------------- slot rows
+  // Every dispatch takes the lowest free row of its bank. A slot released by
+  // the output queue returns one cycle late, so it can be taken again by a
+  // dispatch two reorder cycles after its release.
+  bit         row_used [2][64];
+  bit         released_valid = 1'b0;
+  logic [6:0] released_slot;
+  int         slot_dispatches = 0;
+
+  always @(posedge gclk_reorder) begin
+    if (rst) begin
+      foreach (row_used[b, r]) row_used[b][r] = 1'b0;
+      released_valid = 1'b0;
+    end else begin
+      if (|disp_valid) begin
+        int slot;
+        int lowest;
+
+        slot   = int'(disp_tri[616:610]);
+        lowest = -1;
+        for (int r = 63; r >= 0; r--) begin
+          if (!row_used[slot % 2][r]) lowest = r;
+        end
+        if (slot / 2 != lowest) begin
+          fail($sformatf("dispatch took slot %0d, row %0d of bank %0d, where row %0d is the lowest free",
+                         slot, slot / 2, slot % 2, lowest));
+        end
+        row_used[slot % 2][slot / 2] = 1'b1;
+        slot_dispatches++;
+      end
+
+      if (released_valid) begin
+        if (!row_used[released_slot[0]][released_slot[6:1]]) begin
+          fail($sformatf("slot %0d released while free", released_slot));
+        end
+        row_used[released_slot[0]][released_slot[6:1]] = 1'b0;
+      end
+      released_valid = slot_free;
+      released_slot  = slot_free_id;
+    end
+  end
+
   // ---------------------------------------------------------------- context reuse
   // The stand-in writes the owner's serial into every polygon vertex, so a
   // fanned triangle must carry the tag of that serial.
@@ -904,6 +946,9 @@ module order_tb;
       if (intake_busy || reorder_busy || oq_busy) begin
         fail("a unit reports busy while idle");
       end
+    end
+    foreach (row_used[b, r]) begin
+      if (row_used[b][r]) fail($sformatf("slot %0d still held while idle", 2 * r + b));
     end
   endtask
 

@@ -1,0 +1,3 @@
+../../../rtl/csu_pkg.sv
+../../../rtl/csu_intake_admission.sv
+tb_intake_admission.sv
