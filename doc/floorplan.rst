@@ -152,7 +152,7 @@ one feed point a bump on the strap nearest its centre.
 =============================== ========== ========== ===========
 Feed points                     VDD        VSS        Limit
 =============================== ========== ========== ===========
-16 um pad, every strap under it 1.34%      1.34%      2.4%
+16 um pad, every strap under it 1.35%      1.35%      2.4%
 one point a bump                4.24%      2.40%      2.4%
 =============================== ========== ========== ===========
 

@@ -25,3 +25,5 @@ route-final4,e0aa8e4,route,3.8,0,13.4,0,0,58378,0.544 um M7 straps; routed-layou
 signoff-final4,f688e3f,route,11.6,0,13.3,0,0,58378,whole sign-off run on route-final4: SIGNOFF PASS (28 passed; frozen antenna rebuilt levels faults record not applicable); drop 1.34%; 226.6 mW; mutants 28/30 and 18/20 with 4 survivors
 power-final4,9377d2b,route,,,,,,58378,power on route-final4 over each run's window: full 230.7 mW (70.8 standard cell); partial at PIPES/9 a cycle 41.8%; idle 3.6%; partial at 1/3 a cycle was 93.1% on route-final3
 ir-onepoint,9377d2b,route,,,,,,58378,drop with one feed point a bump on the nearest strap: VDD 4.24% VSS 2.40% at 230.7 mW (limit 2.4%); the 16 um pad gives 1.34%
+drc-seeds,a437b3a,route,,,,,0,58378,two further DRC draws (--seed 2 and 3) of 131 of 651 windows each on route-final4: 0 judged violations
+signoff-final5,a437b3a,route,11.6,0,13.3,0,0,58378,whole sign-off run at the windowed power: SIGNOFF PASS (28 passed); 230.7 mW; drop 1.35%; figures recorded in runs/signoff.csv

@@ -5,7 +5,10 @@ csu,bench_fullload_tri_per_kcycle,310
 csu,bench_idle_cycles,4000
 csu,bench_idle_end_ns,3444.98
 csu,bench_idle_start_ns,112.976
-csu,bench_partial_tri_per_kcycle,334.589
+csu,bench_partial_arrival_per_kcycle,111.1
+csu,bench_partial_end_ns,4765.18
+csu,bench_partial_start_ns,296.132
+csu,bench_partial_tri_per_kcycle,112.008
 csu,bench_pipes,1
 csu,bench_unclipped_latency_cycles,48
 csu,bench_unclipped_tri_per_kcycle,333.333
@@ -19,7 +22,7 @@ csu,exceptions,16
 csu,hold_slack_ns,0.013271
 csu,max_delays_ns,1.23333
 csu,period_ns,0.83333
-csu,power_mw,226.558
+csu,power_mw,230.678
 csu,setup_slack_ns,0.011623
 csu,synth_cells,132460
 csu,timed_endpoints,112552

@@ -65,3 +65,14 @@ The notes of the report say what the checks did not cover, listed below.
 The run used the power window of the whole workload run. From commit
 9377d2b the window runs from the first input to the last packet, which
 gives 230.7 mW and a drop about 2% higher in proportion.
+
+3 Second run (signoff-final5)
+=============================
+
+The whole run was repeated at commit a437b3a, after the partial run's
+arrival rate and the power window changed, and again ended SIGNOFF PASS
+with 28 checks passed. Timing, DRC, routing, coverage and mutant figures
+were equal to the first run's. Power over the workload window was
+230.7 mW, and the drop 1.3476% on VDD and 1.3503% on VSS. The run wrote
+runs/signoff.csv. Two further DRC draws (``--seed 2`` and ``--seed 3``),
+of 131 windows each, found no judged violation.
