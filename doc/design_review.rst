@@ -10,7 +10,8 @@ work, by working concrete cases through it by hand. A second reading of
 the plan added cases C1 to C6. The tables keep each finding with its
 failing case, its severity, the fix that the design carries, and the test
 or run that covers it. A finding whose test or run has not been done yet
-says so.
+says so. Section 4 records the review of the clip engine rework, whose
+cases were worked through the RTL and the clip engine's unit test.
 
 2 Findings of the first review
 ==============================
@@ -27,8 +28,8 @@ R1    Parked unclipped triangles re-read their vertices at           high     Ve
 R2    A triangle accepted just after a clipped one has left finds a  high     Once no clipped triangle is in flight, the intake holds        Latency run, over streams that include triangles following a
       backlog of 6 to 37 packets that drains no faster than input             tri_ready low until the committed backlog lets a new triangle  clipped one.
       arrives, so its latency is 53 to 80 cycles.                             leave within 48 cycles (see the admission rule).
-R3    The clip store's single read port served both the loop and the edium    he fan consumes the final pass as it is produced and never     lip stress run and clip unit test print cycles per clipped
-      fan, so a near-plane clip took 7 cycles for 2 new vertices.             C reads the store.                                             vertex.
+R3    The clip store's single read port served both the loop and the medium   The fan consumes the final pass as it is produced and never    Clip stress run and clip unit test print cycles per clipped
+      fan, so a near-plane clip took 7 cycles for 2 new vertices.             reads the store.                                               vertex.
 R4    A bypass at an empty buffer let a younger triangle overtake a  low      No longer applies. There is no re-read, and every surviving    Ordering models and the order check of every bench run.
       parked one that was still re-reading.                                   triangle has a descriptor.
 R5    A 64-bit descriptor holding three indices and the tag had no   low      A descriptor holds a kind, a count and up to seven slot        Order unit tests.
@@ -81,3 +82,150 @@ C5    The 48-cycle bound ignored waits for a setup pipe (PIPES = 1   high     A 
 C6    Single-port packet banks lose a cycle on each read that meets  medium   Slot-to-bank assignment and the worst read and write conflicts Order unit test with the alternating slot pattern, and the
       a packet write, so a backlog of four grows to seven.                    of the waiting packets are counted in the admission rule.      latency run.
 ===== ============================================================== ======== ============================================================== ==============================================================
+
+4 Review of the clip engine rework
+==================================
+
+The rework gives the clip engine an entry unit of its own, end-point
+operands carried in the job queue, the next pass chosen in the closing
+step's cycle, a 24-entry output buffer and a polygon list, as the
+Ganzhou-CSU specification, section 5, describes. Each case below was worked
+through the RTL, cycle by cycle where the timing mattered, and each has
+stimulus or an assertion in the clip engine's unit test. Every new
+assertion was shown to fail on a copy of the RTL broken for it, and the
+table names that break. The unit test now clocks the engine through a gate
+opened by its registered busy flag, stops the output until the polygon
+list and then the buffer are full, and resets the engine in mid-flight.
+
+The review found four faults and worked twelve cases without one, as
+listed below. The fixes of E13 to E16 were made before the rework was
+committed.
+
+===== ============================================================== ======== ============================================================== ==============================================================
+Id    Failing case or case worked                                    Severity Fix in the design                                              Covering test or run
+===== ============================================================== ======== ============================================================== ==============================================================
+E1    C2 with the operands taken at the loop read. Each step keeps   none     None needed.                                                   Shared-edge pairs for each of the six planes (18 pairs) next
+      the distance and the five interpolated values of its vertex                                                                            to the 12 pairs of C2, compared bit for bit with the model,
+      for the pass plane, the closing edge uses the saved first                                                                              and an assertion that every queued job has a non-negative
+      vertex of the same pass, and the queue entry orders the two                                                                            inside distance and a negative outside one. With the two ends
+      ends by the outside bit, so both walking orders give one job.                                                                          swapped the assertion fails on the first job.
+      No fault.
+E2    C3 with contexts freed before their output. The tag and        none     None needed.                                                   Held-output runs with every context taken. 2,616 contexts were
+      sequence number are copied into the polygon list at the first                                                                          reloaded while the previous polygon waited in the buffer and
+      allocation of the polygon, while its context is still walking,                                                                         35 while its beat waited at the stopped output, and every beat
+      and the output register reads only the list. A reloaded                                                                                kept its tag and sequence number. Taking the tag from the
+      context cannot reach a buffered beat. No fault.                                                                                        context at the output fails on the third beat. The message
+                                                                                                                                             model passes, and its tag-from-context variant still gives its
+                                                                                                                                             counterexample.
+E3    C4 snap. The back end of the datapath is unchanged apart from  none     None needed.                                                   Twelve guard-plane triangles near w = 2^123, where 2 g w
+      the removed input path. Every intersection leaves with its                                                                             saturates (144 saturated distances per run), and an assertion
+      coordinate on the plane, that plane's distance +0.0 and, on a                                                                          on every delivered intersection that checks the plane's
+      guard plane, the opposite distance 2 g w, saturated at the                                                                             distance, the coordinate and the saturated opposite distance.
+      largest finite value. No fault.                                                                                                        Removing the left snap or the saturation makes it fail.
+E4    Every context taken and the output stopped for long stretches. none     None needed.                                                   Held-output runs that fill the polygon list (8, for 1,951
+      A step starts at no more than 7 held queue entries with two                                                                            cycles) and the buffer (23). Assertions on the three counts
+      steps in flight (10 at most), 22 buffer entries with four                                                                              and on every allocation, landing and release, and a watchdog
+      entries in flight (24) and 7 listed polygons with two in                                                                               on an engine that is busy without progress. Raising any of the
+      flight (8). All three limits are exact, none is off by one,                                                                            three limits fails (push over a held entry, entry allocated
+      and nothing is lost or stuck.                                                                                                          while held, nine polygons).
+E5    Nine vertices, the ten-vertex discard and the dry pass. A      none     None needed.                                                   Counts of the unit test per run set: 154 dry passes, 21 of
+      final pass that starts with seven or more vertices is walked                                                                           them ending the polygon, and 120 nine-vertex polygons. The run
+      once without output and returns to the walker unless it ends                                                                           fails when any of them is zero.
+      the polygon. The nine-vertex triangles emit nine vertices
+      after a dry pass, and the ten-vertex triangle ends as one
+      empty beat in each of its three rotations, both ways round. No
+      fault.
+E6    Pending counts without final-pass jobs, and DONE. A final pass none     None needed.                                                   Assertions that a context is freed only with no store-bound
+      writes no slot of its context, so the context leaves DONE one                                                                          intersection in flight, that each store intersection belongs
+      cycle after its closing step. DONE waits only when a non-final                                                                         to a walking, settling or finished context, and that the loop
+      pass ends the polygon with intersections still bound for the                                                                           never reads a slot before its intersection lands. Counting
+      store, which needs a non-final pass that would emit a tenth                                                                            final-pass jobs as pending stops the engine (watchdog), and
+      vertex. No such triangle was found, so that wait is worked by                                                                          leaving SETTLE early fails the read check. Freeing from DONE
+      hand only. No fault.                                                                                                                   at once is not detected, because no vector reaches that state
+                                                                                                                                             with a job in flight.
+E7    A context that needs no plane after its first cut. The planner none     None needed.                                                   215 no-plane passes after a cut and 66 as the only pass per
+      gives the no-plane pass, which keeps every vertex, queues no                                                                           run set, each polygon compared with the model. The run fails
+      job and is never walked dry. No fault.                                                                                                 when either count is zero.
+E8    Store write port. The entry unit starts on even cycles and     none     None needed.                                                   Assertions that entry writes fall on even cycles, datapath
+      writes at offset 6, and jobs start on even cycles and deliver                                                                          deliveries on odd ones and never both in one cycle, and that
+      at offset 25. Both follow one toggle that reset sets to even,                                                                          an entry write is for a loading context. Starting the entry
+      so the two never write in one cycle. No fault.                                                                                         unit on odd cycles fails at the first vertex.
+E9    Queue pointers wrapping at 10 entries and buffer indices at    none     None needed.                                                   Queue entries checked held and released in push order (1,033
+      24. The next-index function of the queue and the modulo step                                                                           wraps per run set) and buffer entries through allocation,
+      of the buffer, including the index of the previous entry at                                                                            landing and release (496 wraps). A queue pointer wrapping at
+      index 0, give the intended order. No fault.                                                                                            16, or a previous index without the wrap, fails.
+E10   Reset with every context, the buffer and the polygon list in   none     None needed.                                                   A reset four cycles long with 12 triangles held, a check that
+      use. Every control register is reset, and the gated data                                                                               the engine is idle with all counts zero, then a checked held-
+      registers are written before they are read. No fault.                                                                                  output run. Leaving the polygon count out of reset fails the
+                                                                                                                                             idle check.
+E11   Busy output with contexts freed early. Work left after a final none     None needed.                                                   The unit test clocks the engine through a gate opened by its
+      pass is covered by the buffer count, the output register, the                                                                          registered busy flag, as the block does. Leaving the context
+      datapath and the entry unit. No fault.                                                                                                 term or the output register out of busy fails with a beat
+                                                                                                                                             still outstanding.
+E12   Clock-gate enables. Each gated register of the engine, the     none     None needed.                                                   Loads counted against items after every run (store reads,
+      entry unit and the datapath loads once for each item that                                                                              buffered vertices, beats, jobs, triangles, input vertices),
+      needs it, and no gate opens while the engine is idle. No                                                                               the vertex register checked in each cycle, and an idle check.
+      fault.                                                                                                                                 Loading the vertex register on closing steps, a buffer entry
+                                                                                                                                             on an empty polygon or the output register while idle fails.
+E13   Entry unit timing. at[3] selects the coordinate at the inputs  medium   The coordinate is a register on its own gate, loaded with x at The unit test covers the change bit for bit. The layout of the
+      of the plus and minus adders, so the select drives 64                   offset 2 and y at offset 3, as the datapath does.              rework is timed by the routed-layout check and the sign-off
+      multiplexer bits ahead of the adders. It is the worst register                                                                         timing group (runs/, clip engine rate).
+      path of the synthesis estimate, -79.4 ps, against -26.1 ps for
+      the worst register path before the rework.
+E14   Area after the RTL freeze. The rework synthesizes to 147,296   high     The outline stays as frozen, because the die area is a locked  Floorplan check of CI on the placed layout, routed-layout
+      cells (+14,814) with 32,641 registers (+6,405) and 22,180 um2           goal. The floorplan check now holds the outline to the frozen  check (router violations and slack), and the whole sign-off
+      of standard cells against 19,314 um2. In the fixed core that            one and the starting utilization to at most 70%, and layout,   run of the release layout.
+      is 67.7% starting utilization, 4.7 points over the 63% target           power and sign-off are repeated on the new netlist. The cell
+      and outside the floorplan check's 1.5-point tolerance. About            table of the specification, section 9.1, gives the new counts.
+      half of the new registers hold the job queue's end-point
+      operands.
+E15   Dead state kept by synthesis. The queue release pointer is     low      The release pointer, the slot fields and the two datapath      The unit test passes with the fields removed, bit for bit.
+      never read, and the inside and outside slot numbers ride in             ports were removed.
+      each queue entry and in the ten job records of the datapath,
+      though the datapath no longer reads the store. The keep-
+      registers policy keeps these 164 flops.
+E16   The specification, section 5.5, names a top-level run and a    low      The testbench has the clipall run, which prints                The unit test (1.87 cycles a vertex) and the clipall run of
+      figure clip_cycles_per_vertex_stress that the testbench did             clip_cycles_per_vertex_stress at the ports over the stated     the top-level testbench. Choosing the next pass only after the
+      not have when it was read. Its workload run times isolated              workload, and the unit test fails above two cycles a clipped   closing step fails the unit test.
+      clipped triangles (15 cycles a vertex), which is latency, not           vertex.
+      rate.
+===== ============================================================== ======== ============================================================== ==============================================================
+
+4.1 Changes made
+----------------
+
+The change of E13 replaces the continuous assignment of ``coordinate`` in
+``csu_clip_entry`` with a register on its own gate. The plus and minus
+units take x at offset 3 and y at offset 4, so x is loaded from the first
+vertex register at offset 2 and y from the third at offset 3.
+
+The change of E15 deletes the queue's release pointer, the ``inside_slot``
+and ``outside_slot`` fields of the engine's and the datapath's job types,
+their two assignments in the evaluation, the two datapath ports that carry
+them and their place in the first job record.
+
+4.2 Figures
+-----------
+
+The figures of the unit test on the reworked RTL are given below, per run
+set. The throughput stress stream has the 300 triangles of the
+specification, section 5.5.
+
+=============================================================== ============
+Figure                                                          Value
+=============================================================== ============
+stress stream, cycles per clipped vertex                        1.87
+polygons checked                                                2,787
+cycles with every context taken                                 40,758
+job queue entries held at most (waiting)                        9 (4)
+buffer entries held at most, output stopped                     23
+cycles with the polygon list full                               1,951
+contexts reloaded behind a buffered polygon                     2,616
+contexts reloaded behind a beat at the stopped output           35
+simulation time of the unit test                                0.4 s
+=============================================================== ============
+
+The message model and the ordering models pass, with every broken variant
+giving its counterexample. The top-level clipstress, workload, latency and
+random runs pass on the reworked RTL, with a largest unclipped latency of
+48 cycles in the clipstress run.

@@ -144,14 +144,42 @@ read port belongs to the clip loop alone.
 No macro is enabled in a cycle in which it has no access, so an idle block
 enables no macro.
 
-5 Clip loop
-===========
+5 Clip engine
+=============
 
-The clip loop advances one edge of the polygon per cycle. A step reads
-the clip store, selects the sign of the current plane's distance from the
-read word, compares it with the previous vertex's sign and drives the next
-read address. This path runs from SRAM to SRAM and cannot be pipelined
-away. Its budget at SS is derived below.
+5.1 Passes
+----------
+
+A triangle that needs clipping takes one of eight contexts, each owning 16
+slots of the clip store. Its three vertices enter through the entry unit,
+which forms the six plane distances of one vertex every two cycles on a
+multiplier and three adders of its own and writes the vertex to the store.
+The planner then picks the lowest-numbered plane, after the one just
+clipped, that a vertex of the polygon lies outside of. The pass against
+that plane is final when no later plane is needed, and a polygon that
+needs no further plane is walked once more against no plane, which keeps
+every vertex. A final pass that starts with seven or more vertices may end
+in a discard, so it is first walked without output to count the result.
+
+Each edge that crosses the pass's plane queues an intersection job. In a
+non-final pass the new vertex is written to a free slot of the context. In
+the final pass it goes to the output buffer, in emission order with the
+vertices that are kept.
+
+5.2 Clip loop
+-------------
+
+The clip loop advances one vertex of the polygon per cycle. A step reads
+one vertex word from the clip store, selects the sign of the pass plane's
+distance, compares it with the previous vertex's sign and drives the next
+read address. The step also keeps the distance and the five values that an
+intersection interpolates (w, the two coordinates that the plane leaves
+free, b1 and b2). The previous vertex and the polygon's first vertex are
+held in registers, so the closing edge needs no read, and the next pass is
+chosen in the cycle of the closing step. A pass of n vertices therefore
+takes n + 1 cycles of the loop, and the read port serves the loop alone.
+The path from the store's read data to the next step runs from SRAM to
+SRAM and cannot be pipelined away. Its budget at SS is derived below.
 
 =============================================== ========
 Item                                            ps
@@ -163,10 +191,80 @@ setup uncertainty                               -25
 left for the loop logic and wires               513
 =============================================== ========
 
-The loop logic is about eight gate levels. The intersection datapath
-(1/(dI - dO), six interpolations, the on-plane assignment and six
-distances) is pipelined and emits one vertex every two cycles. Contexts
-are interleaved to hide its latency.
+The loop logic is about eight gate levels.
+
+5.3 Intersection datapath
+-------------------------
+
+A job carries both end points' interpolated values and plane distances,
+taken from the loop's registers, so the datapath never reads the store.
+Every intersection runs from the inside vertex to the outside one. A job
+waits in a ten-entry queue and starts on an even cycle. Its entry is
+released once the datapath has taken the end-point values, 11 cycles after
+the start, so at most six entries are in the datapath and four wait. The
+datapath (1/(dI - dO), five interpolations, the on-plane assignment and the
+six distances) is pipelined, takes one job every two cycles and delivers
+its result 25 cycles after the start, on an odd cycle. The entry unit
+writes on even cycles, so the store's single write port never sees two
+writes in one cycle.
+
+5.4 Output buffer and polygon tags
+----------------------------------
+
+The output buffer holds 24 vertices in emission order. A kept vertex is
+written from its loop read, an intersection when the datapath delivers it,
+and the head leaves when it has been written. An emitting pass, and a
+closing step that may mark an empty polygon, start only while the buffer
+has room for the two steps in flight and the next one.
+
+The tag and sequence number of each polygon in the buffer are copied into
+an eight-entry polygon list when its first entry is allocated, and leave
+with its last beat. A context is therefore free again as soon as its final
+pass has been walked and every intersection bound for its slots has been
+written, without waiting for its output. The loop starts an emitting pass
+only while the polygon list has room.
+
+5.5 Rate
+--------
+
+The engine emits one clipped vertex every two cycles on the stress
+workload below, with the output always ready. The rate is the number of
+cycles from the first triangle offered to the last vertex taken, divided
+by the number of vertices taken. The workload is the stress stream of the
+clip engine's unit test, 300 triangles offered back to back.
+
+================================================ ===========
+Triangles whose vertices lie outside             Count
+================================================ ===========
+the near plane only                              100
+the far plane only                               50
+one guard plane only (left 53, right 48)         101
+two to six planes                                49
+================================================ ===========
+
+Its final polygons have 4 vertices in 268 cases, 3 in 8, 5 in 13, 6 in 7
+and 7 in 2, and two triangles are clipped away, 1,217 vertices in all.
+
+In the block the setup pipe follows the engine, and one pipe takes
+3(n - 2) cycles for the fanned triangles of an n-vertex polygon, 1.5
+cycles a vertex for a quadrilateral. The block's rate of clipped vertices
+is therefore set by whichever of the two is slower. The testbench's
+``clipall`` run offers 300 triangles of the same mix, and 30 more beyond
+the far plane at one vertex with w below zero at the other two, as fast
+as they are taken. The engine holds ``tri_ready`` low while its contexts
+are taken, so in the middle of the run triangles are accepted at the
+slower of the two rates. The run prints the cycles between the
+acceptances at one eighth and at seven eighths of the triangles over the
+final vertices of the triangles accepted in between as
+``clip_cycles_per_vertex_stress``, and the pipe's own cycles a vertex over
+the same triangles beside it. The engine sets the figure when the pipe's
+is the lower.
+
+The limits of the rate are the loop (n + 1 cycles a pass), the datapath
+(two cycles a job), the entry unit (six cycles a triangle), the eight
+contexts, which each hold a triangle for the length of its passes, and the
+output buffer, which must hold the vertices emitted behind an intersection
+for the datapath's 25 cycles.
 
 6 Clocking, resets and test
 ===========================
@@ -233,7 +331,8 @@ per-macro fail flags return as qualified data with the acknowledge.
 
 The die is a 3:2 rectangle whose area comes from 63% utilization of the
 synthesized cells and the macros. At RTL freeze it was fixed at
-301.32 x 200.88 um (62.8% at the start of placement). Data flows from west to east: the
+301.32 x 200.88 um (62.8% at the start of placement). The clip engine's
+change after freeze raised the start to 67.7% in the same outline. Data flows from west to east: the
 position cache sits at the west edge beside the input pins, the clip
 store in the centre south with the loop logic between its two columns,
 the descriptor macros in the centre north, the setup pipe in the centre
@@ -289,6 +388,10 @@ setup pipe, each     25,000 to 35,000 54,127
 output queue         6,000            9,356
 APB and BIST         4,000            4,162
 ==================== ================ ==========
+
+The clip engine's change after freeze (section 11) took the engine,
+synthesized alone, from 42,117 to 60,270 cells, and the whole block from
+132,482 to 147,296.
 
 The operator count was right, but each FP32 operator is larger than
 planned. A multiplier with its two pipeline stages takes about 1,400
