@@ -8,6 +8,7 @@
     "rtl/csu_classifier.sv",
     "rtl/csu_clip_datapath.sv",
     "rtl/csu_clip_engine.sv",
+    "rtl/csu_clip_entry.sv",
     "rtl/csu_clock_gate.sv",
     "rtl/csu_fp_add.sv",
     "rtl/csu_fp_f2x.sv",

@@ -3,6 +3,9 @@
 // ============================================================================
 module csu_clip_datapath
   import csu_pkg::*;
+#(
+  parameter int ENTRY_W = 4
+)
 (
   input  logic         clk,
   input  logic         rst,
@@ -16,26 +19,23 @@ module csu_clip_datapath
   input  logic         job_start,
   input  logic [2:0]   job_context,
   input  logic [2:0]   job_plane,
-  input  logic [3:0]   job_inside_slot,
-  input  logic [3:0]   job_outside_slot,
-  input  logic [3:0]   job_destination,
+  input  logic [4:0]   job_destination,
   input  logic         job_final,
+  input  logic [ENTRY_W-1:0] job_entry,
   input  logic [31:0]  job_inside_distance,
   input  logic [31:0]  job_outside_distance,
 
-  // input vertex, taken on odd cycles when not blocked
-  input  logic         inject,
-  input  logic [2:0]   inject_context,
-  input  logic [1:0]   inject_index,
-  input  logic [127:0] inject_vertex,
-  output logic         inject_blocked,
+  // end-point operands, held in the job's queue entry until offset 11
+  output logic [ENTRY_W-1:0] operand_entry,
+  output logic         operand_inside,
+  input  logic [159:0] operand_data,
+  input  logic [31:0]  operand_distance,
+  output logic         operands_taken,
 
   // clip store
-  output logic         read_request,
-  output logic [6:0]   read_address,
-  input  logic [383:0] read_data,
   output logic         write_valid,
   output logic [6:0]   write_address,
+  output logic [4:0]   write_destination,
   output logic [383:0] write_data,
   output logic [2:0]   write_context,
   output logic [5:0]   write_outside,
@@ -52,9 +52,6 @@ module csu_clip_datapath
   localparam logic [2:0] RIGHT  = 3'd3;
   localparam logic [2:0] BOTTOM = 3'd4;
   localparam logic [2:0] TOP    = 3'd5;
-  localparam logic [2:0] NONE   = 3'd7;
-
-  localparam logic [31:0] ONE = 32'h3F80_0000;
 
   // ==========================================================================
   // Schedule
@@ -63,33 +60,25 @@ module csu_clip_datapath
   // most one operation at an even offset and one at an odd offset, so jobs
   // two cycles apart never meet. Every operand comes straight from a register
   // or from another unit's result, except the second operand of the third sum
-  // unit. An input vertex joins at offset 19.
+  // unit.
   //
-  //  1 sub(dI, dO)   3 rcp           9 read I       10 read O
+  //  1 sub(dI, dO)   3 rcp          10 operands I   11 operands O
   // 12 t, diffs w a b                13 diffs b1 b2
   // 15 products w a b                16 products b1 b2
   // 17 sums w a b                    18 sums b1 b2
   // 20 gx * w        21 gy * w       22 d1, d2, d3  23 d4, d5
   // 25 store write
-  logic [25:1]  job_at;
-  logic [25:20] vertex_at;
-  logic [25:19] back_at;
+  logic [25:1] job_at;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      job_at    <= '0;
-      vertex_at <= '0;
+      job_at <= '0;
     end else begin
-      job_at    <= {job_at[24:1], job_start};
-      vertex_at <= {vertex_at[24:20], inject};
+      job_at <= {job_at[24:1], job_start};
     end
   end
 
-  assign back_at[19]    = job_at[19] | inject;
-  assign back_at[25:20] = job_at[25:20] | vertex_at[25:20];
-
-  assign inject_blocked = job_at[19];
-  assign busy           = job_start | inject | (|job_at) | (|vertex_at);
+  assign busy = job_start | (|job_at);
 
   // ==========================================================================
   // Job records
@@ -97,19 +86,16 @@ module csu_clip_datapath
   typedef struct packed {
     logic [2:0] context_id;
     logic [2:0] plane;
-    logic [3:0] inside_slot;
-    logic [3:0] outside_slot;
-    logic [3:0] destination;
+    logic [4:0] destination;
     logic       final_pass;
+    logic [ENTRY_W-1:0] entry;
   } job_t;
 
   typedef struct packed {
     logic [2:0] context_id;
     logic [2:0] plane;
-    logic [3:0] destination;
+    logic [4:0] destination;
     logic       final_pass;
-    logic       input_vertex;
-    logic [1:0] index;
   } vertex_t;
 
   logic [9:0] job_gclk;
@@ -127,8 +113,7 @@ module csu_clip_datapath
 
     if (k == 0) begin : g_first
       always_ff @(posedge job_gclk[k]) begin
-        record <= '{job_context, job_plane, job_inside_slot, job_outside_slot, job_destination,
-                    job_final};
+        record <= '{job_context, job_plane, job_destination, job_final, job_entry};
       end
     end else begin : g_next
       always_ff @(posedge job_gclk[k]) begin
@@ -138,31 +123,13 @@ module csu_clip_datapath
   end
 
   // ==========================================================================
-  // Operand reads
+  // End-point operands
   // ==========================================================================
-  assign read_request = job_at[9] | job_at[10];
-  assign read_address = job_at[9] ? {g_job_record[4].record.context_id, g_job_record[4].record.inside_slot}
-                                  : {g_job_record[4].record.context_id, g_job_record[4].record.outside_slot};
-
-  // Only w, the two coordinates that the plane leaves free (a and b), b1 and
-  // b2 are interpolated, so a read keeps just those five.
-  function automatic logic [159:0] lerp_operands(input logic [191:0] word, input logic [2:0] plane);
-    logic [31:0] coordinate_a;
-    logic [31:0] coordinate_b;
-
-    coordinate_a = (plane == LEFT || plane == RIGHT) ? word[63:32] : word[31:0];
-    coordinate_b = (plane == NEAR || plane == FAR) ? word[63:32] : word[95:64];
-    return {word[191:160], word[159:128], coordinate_b, coordinate_a, word[127:96]};
-  endfunction
-
-  function automatic logic [31:0] plane_distance(input logic [383:0] word, input logic [2:0] plane);
-    plane_distance = word[223:192];
-    for (int p = 1; p < 6; p++) begin
-      if (plane == 3'(p)) begin
-        plane_distance = word[192 + 32*p +: 32];
-      end
-    end
-  endfunction
+  // The inside end is taken at offset 10 and the outside end at 11, from the
+  // job's entry in the engine's queue, which is released after offset 11.
+  assign operand_inside = job_at[10];
+  assign operand_entry  = job_at[10] ? g_job_record[4].record.entry : g_job_record[5].record.entry;
+  assign operands_taken = job_at[11];
 
   // operand fields: w 31:0, a 63:32, b 95:64, b1 127:96, b2 159:128
   logic [159:0] inside_operands;
@@ -173,7 +140,7 @@ module csu_clip_datapath
   logic [159:0] inside_delay_2;
   logic [63:0]  inside_weights;
 
-  assign outside_operands = lerp_operands(read_data[191:0], g_job_record[5].record.plane);
+  assign outside_operands = operand_data;
 
   logic gclk_at_10;
   logic gclk_at_11;
@@ -188,8 +155,8 @@ module csu_clip_datapath
   csu_clock_gate u_gate_16 (.clk(clk), .en(job_at[16]), .test_en(test_en), .gclk(gclk_at_16));
 
   always_ff @(posedge gclk_at_10) begin
-    inside_operands       <= lerp_operands(read_data[191:0], g_job_record[4].record.plane);
-    inside_plane_distance <= plane_distance(read_data, g_job_record[4].record.plane);
+    inside_operands       <= operand_data;
+    inside_plane_distance <= operand_distance;
   end
 
   always_ff @(posedge gclk_at_11) begin
@@ -360,13 +327,13 @@ module csu_clip_datapath
   logic       gclk_at_24;
   logic       gclk_coordinate;
 
-  csu_clock_gate u_gate_19 (.clk(clk), .en(back_at[19]), .test_en(test_en), .gclk(gclk_position_1));
-  csu_clock_gate u_gate_20 (.clk(clk), .en(back_at[20]), .test_en(test_en), .gclk(gclk_weights_1));
-  csu_clock_gate u_gate_21 (.clk(clk), .en(back_at[21]), .test_en(test_en), .gclk(gclk_at_21));
-  csu_clock_gate u_gate_22 (.clk(clk), .en(back_at[22]), .test_en(test_en), .gclk(gclk_at_22));
-  csu_clock_gate u_gate_23 (.clk(clk), .en(back_at[23]), .test_en(test_en), .gclk(gclk_at_23));
-  csu_clock_gate u_gate_24 (.clk(clk), .en(back_at[24]), .test_en(test_en), .gclk(gclk_at_24));
-  csu_clock_gate u_gate_xy (.clk(clk), .en(back_at[21] | back_at[22]), .test_en(test_en),
+  csu_clock_gate u_gate_19 (.clk(clk), .en(job_at[19]), .test_en(test_en), .gclk(gclk_position_1));
+  csu_clock_gate u_gate_20 (.clk(clk), .en(job_at[20]), .test_en(test_en), .gclk(gclk_weights_1));
+  csu_clock_gate u_gate_21 (.clk(clk), .en(job_at[21]), .test_en(test_en), .gclk(gclk_at_21));
+  csu_clock_gate u_gate_22 (.clk(clk), .en(job_at[22]), .test_en(test_en), .gclk(gclk_at_22));
+  csu_clock_gate u_gate_23 (.clk(clk), .en(job_at[23]), .test_en(test_en), .gclk(gclk_at_23));
+  csu_clock_gate u_gate_24 (.clk(clk), .en(job_at[24]), .test_en(test_en), .gclk(gclk_at_24));
+  csu_clock_gate u_gate_xy (.clk(clk), .en(job_at[21] | job_at[22]), .test_en(test_en),
                             .gclk(gclk_coordinate));
 
   // lerp sums
@@ -411,11 +378,11 @@ module csu_clip_datapath
 
   csu_clock_gate u_sum_gate_0 (.clk(clk), .en(job_at[16] | job_at[17]), .test_en(test_en), .gclk(sum_gclk[0]));
   csu_clock_gate u_sum_gate_1 (.clk(clk), .en(job_at[16] | job_at[17]), .test_en(test_en), .gclk(sum_gclk[1]));
-  csu_clock_gate u_sum_gate_2 (.clk(clk), .en(job_at[16] | back_at[21]), .test_en(test_en), .gclk(sum_gclk[2]));
+  csu_clock_gate u_sum_gate_2 (.clk(clk), .en(job_at[16] | job_at[21]), .test_en(test_en), .gclk(sum_gclk[2]));
 
   // distances against gx * w and gy * w, the coordinate taken from a register
   always_ff @(posedge gclk_coordinate) begin
-    coordinate <= back_at[22] ? position_2[63:32] : position_1[31:0];
+    coordinate <= job_at[22] ? position_2[63:32] : position_1[31:0];
   end
 
 
@@ -429,15 +396,15 @@ module csu_clip_datapath
       assign operand_a = lerp_base[u];
       assign operand_b = product_result[u];
     end else if (u == 2) begin : g_mixed
-      assign stage_en  = {job_at[18] | back_at[23], job_at[17] | back_at[22]};
+      assign stage_en  = {job_at[18] | job_at[23], job_at[17] | job_at[22]};
       assign operand_a = mixed_base;
       assign operand_b = mixed_operand;
     end else if (u == 3) begin : g_plus
-      assign stage_en  = {back_at[23] | back_at[24], back_at[22] | back_at[23]};
+      assign stage_en  = {job_at[23] | job_at[24], job_at[22] | job_at[23]};
       assign operand_a = coordinate;
       assign operand_b = weight_product;
     end else begin : g_minus
-      assign stage_en  = {back_at[23] | back_at[24], back_at[22] | back_at[23]};
+      assign stage_en  = {job_at[23] | job_at[24], job_at[22] | job_at[23]};
       assign operand_a = weight_product;
       assign operand_b = coordinate;
     end
@@ -473,20 +440,13 @@ module csu_clip_datapath
   end
 
   always_ff @(posedge gclk_position_1) begin
-    position_1 <= inject ? inject_vertex : lerp_position;
-    vertex_19  <= inject ? '{inject_context, NONE, {2'b00, inject_index}, 1'b0, 1'b1, inject_index}
-                         : '{g_job_record[9].record.context_id, plane_19,
-                             g_job_record[9].record.destination,
-                             g_job_record[9].record.final_pass, 1'b0, 2'b00};
+    position_1 <= lerp_position;
+    vertex_19  <= '{g_job_record[9].record.context_id, plane_19, g_job_record[9].record.destination,
+                    g_job_record[9].record.final_pass};
   end
 
   always_ff @(posedge gclk_weights_1) begin
-    if (vertex_19.input_vertex) begin
-      weights_1 <= {(vertex_19.index == 2'd2) ? ONE : 32'd0,
-                    (vertex_19.index == 2'd1) ? ONE : 32'd0};
-    end else begin
-      weights_1 <= {sum_result[1], sum_result[0]};
-    end
+    weights_1 <= {sum_result[1], sum_result[0]};
   end
 
   // gx on even cycles, gy on odd ones, matching offsets 20 and 21
@@ -497,7 +457,7 @@ module csu_clip_datapath
   csu_fp_mul u_weight_mul (
     .clk      (clk),
     .test_en  (test_en),
-    .stage_en ({back_at[21] | back_at[22], back_at[20] | back_at[21]}),
+    .stage_en ({job_at[21] | job_at[22], job_at[20] | job_at[21]}),
     .a        (guard_factor),
     .b        (position_1[127:96]),
     .result   (weight_product)
@@ -579,8 +539,9 @@ module csu_clip_datapath
     endcase
   end
 
-  assign write_valid   = back_at[25];
-  assign write_address = {vertex_23.context_id, vertex_23.destination};
+  assign write_valid   = job_at[25];
+  assign write_address = {vertex_23.context_id, vertex_23.destination[3:0]};
+  assign write_destination = vertex_23.destination;
   assign write_context = vertex_23.context_id;
   assign write_final   = vertex_23.final_pass;
   assign write_data    = {distance_45, distance_23, distance_1, distance_0, weights_3, position_3};

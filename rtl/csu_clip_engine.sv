@@ -37,10 +37,12 @@ module csu_clip_engine
 
   localparam int CONTEXTS   = 8;
   localparam int MAX_VERTEX = 9;
-  localparam int QUEUE      = 8;
+  localparam int QUEUE      = 10;
   localparam int QUEUE_W    = $clog2(QUEUE);
-  localparam int BUFFER     = 16;
+  localparam int BUFFER     = 24;
   localparam int BUFFER_W   = $clog2(BUFFER);
+  localparam int POLYGONS   = 8;
+  localparam int POLYGON_W  = $clog2(POLYGONS);
 
   localparam logic [2:0] NO_PLANE = 3'd7;
 
@@ -60,30 +62,40 @@ module csu_clip_engine
     logic [2:0]              plane;
     logic                    final_pass;
     logic                    checked;
-    logic                    finished;
     logic [3:0]              count;
     logic [4*MAX_VERTEX-1:0] list;
     logic [5:0]              mask;
     logic [3:0]              pending;
   } context_t;
 
-  // walk view of one vertex
+  // walk view of one vertex, with the five values that an intersection
+  // against the walk's plane interpolates
   typedef struct packed {
-    logic [3:0]  slot;
-    logic [5:0]  outside;
-    logic [31:0] distance;
+    logic [3:0]   slot;
+    logic [5:0]   outside;
+    logic [31:0]  distance;
+    logic [159:0] operands;
   } corner_t;
 
   typedef struct packed {
     logic [2:0]  context_id;
     logic [2:0]  plane;
-    logic [3:0]  inside_slot;
-    logic [3:0]  outside_slot;
-    logic [3:0]  destination;
+    logic [4:0]  destination;
     logic        final_pass;
-    logic [31:0] inside_distance;
-    logic [31:0] outside_distance;
+    logic [31:0]  inside_distance;
+    logic [31:0]  outside_distance;
+    logic [159:0] inside_operands;
+    logic [159:0] outside_operands;
   } job_t;
+
+  // buffer index arithmetic, modulo the buffer size
+  function automatic logic [BUFFER_W-1:0] buffer_step(input logic [BUFFER_W-1:0] index,
+                                                      input logic [1:0] count);
+    logic [BUFFER_W:0] sum;
+
+    sum = (BUFFER_W+1)'(index) + (BUFFER_W+1)'(count);
+    return (sum >= (BUFFER_W+1)'(BUFFER)) ? BUFFER_W'(sum - (BUFFER_W+1)'(BUFFER)) : BUFFER_W'(sum);
+  endfunction
 
   function automatic logic [5:0] planes_after(input logic [2:0] plane);
     return (plane == NO_PLANE) ? 6'h3F : 6'(6'h3F << (plane + 3'd1));
@@ -119,6 +131,16 @@ module csu_clip_engine
     end
   endfunction
 
+  // w, the two coordinates that the plane leaves free (a and b), b1 and b2
+  function automatic logic [159:0] lerp_operands(input logic [191:0] word, input logic [2:0] plane);
+    logic [31:0] coordinate_a;
+    logic [31:0] coordinate_b;
+
+    coordinate_a = (plane == 3'd2 || plane == 3'd3) ? word[63:32] : word[31:0];
+    coordinate_b = (plane == 3'd0 || plane == 3'd1) ? word[63:32] : word[95:64];
+    return {word[191:160], word[159:128], coordinate_b, coordinate_a, word[127:96]};
+  endfunction
+
   function automatic logic [31:0] plane_distance(input logic [383:0] word, input logic [2:0] plane);
     plane_distance = word[223:192];
     for (int p = 1; p < 6; p++) begin
@@ -133,25 +155,25 @@ module csu_clip_engine
   logic [SEQ_W-1:0] context_seq [CONTEXTS];
 
   // ==========================================================================
-  // Datapath and its slots
+  // Datapath and entry unit
   // ==========================================================================
-  // Jobs start on even cycles and input vertices join on odd ones, where
-  // they take the place of a job started 19 cycles earlier.
+  // Jobs start on even cycles and write the store 25 cycles later, on odd
+  // ones. Input vertices start and write on even cycles.
   logic               even;
   logic               job_start;
-  logic               job_started_last;
-  logic               inject;
-  logic               inject_blocked;
   job_t               queue [QUEUE];
   logic [QUEUE_W-1:0] queue_read;
   logic [QUEUE_W-1:0] queue_write;
-  logic [3:0]         queue_count;
+  logic [QUEUE_W:0]   queue_waiting;
+  logic [QUEUE_W:0]   queue_count;
   logic               queue_push;
   job_t               queue_entry;
-  logic               datapath_read;
-  logic [6:0]         datapath_read_address;
+  logic [QUEUE_W-1:0] operand_entry;
+  logic               operand_inside;
+  logic               operands_taken;
   logic               write_valid;
   logic [6:0]         write_address;
+  logic [4:0]         write_destination;
   logic [383:0]       write_data;
   logic [2:0]         write_context;
   logic [5:0]         write_outside;
@@ -162,25 +184,46 @@ module csu_clip_engine
   logic [383:0]       input_vertices;
   logic [2:0]         input_context;
   logic [1:0]         input_index;
+  logic               entry_start;
+  logic               entry_write;
+  logic [6:0]         entry_address;
+  logic [383:0]       entry_data;
+  logic [2:0]         entry_context;
+  logic [5:0]         entry_outside;
+  logic               entry_busy;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      even             <= 1'b1;
-      job_started_last <= 1'b0;
+      even <= 1'b1;
     end else begin
       even <= ~even;
-      if (even) begin
-        job_started_last <= job_start;
-      end
     end
   end
 
-  // A waiting input vertex takes every other job slot, which frees its
-  // entry point 19 cycles later.
-  assign job_start = even & (queue_count != 4'd0) & ~(input_valid & job_started_last);
-  assign inject    = ~even & input_valid & ~inject_blocked;
+  assign job_start   = even & (queue_waiting != '0);
+  assign entry_start = even & input_valid;
 
-  csu_clip_datapath u_datapath (
+  csu_clip_entry u_entry (
+    .clk           (clk),
+    .rst           (rst),
+    .test_en       (test_en),
+    .cfg_gb_x      (cfg_gb_x),
+    .cfg_gb_y      (cfg_gb_y),
+    .start         (entry_start),
+    .start_context (input_context),
+    .start_index   (input_index),
+    .start_vertex  (input_vertices[input_index*VTX_W +: VTX_W]),
+    .write_valid   (entry_write),
+    .write_address (entry_address),
+    .write_data    (entry_data),
+    .write_context (entry_context),
+    .write_outside (entry_outside),
+    .busy          (entry_busy)
+  );
+
+  csu_clip_datapath #(
+    .ENTRY_W (QUEUE_W)
+  ) u_datapath (
     .clk                  (clk),
     .rst                  (rst),
     .test_en              (test_en),
@@ -190,22 +233,20 @@ module csu_clip_engine
     .job_start            (job_start),
     .job_context          (queue[queue_read].context_id),
     .job_plane            (queue[queue_read].plane),
-    .job_inside_slot      (queue[queue_read].inside_slot),
-    .job_outside_slot     (queue[queue_read].outside_slot),
     .job_destination      (queue[queue_read].destination),
     .job_final            (queue[queue_read].final_pass),
+    .job_entry            (queue_read),
     .job_inside_distance  (queue[queue_read].inside_distance),
     .job_outside_distance (queue[queue_read].outside_distance),
-    .inject               (inject),
-    .inject_context       (input_context),
-    .inject_index         (input_index),
-    .inject_vertex        (input_vertices[input_index*VTX_W +: VTX_W]),
-    .inject_blocked       (inject_blocked),
-    .read_request         (datapath_read),
-    .read_address         (datapath_read_address),
-    .read_data            (cs_rdata),
+    .operand_entry        (operand_entry),
+    .operand_inside       (operand_inside),
+    .operand_data         (operand_inside ? queue[operand_entry].inside_operands
+                                          : queue[operand_entry].outside_operands),
+    .operand_distance     (queue[operand_entry].inside_distance),
+    .operands_taken       (operands_taken),
     .write_valid          (write_valid),
     .write_address        (write_address),
+    .write_destination    (write_destination),
     .write_data           (write_data),
     .write_context        (write_context),
     .write_outside        (write_outside),
@@ -214,9 +255,9 @@ module csu_clip_engine
   );
 
   // final-pass intersections go to the output buffer, not the store
-  assign cs_wen   = write_valid & ~write_final;
-  assign cs_waddr = write_address;
-  assign cs_wdata = write_data;
+  assign cs_wen   = (write_valid & ~write_final) | entry_write;
+  assign cs_waddr = entry_write ? entry_address : write_address;
+  assign cs_wdata = entry_write ? entry_data : write_data;
 
   // job queue
   logic [QUEUE-1:0] queue_gclk;
@@ -238,19 +279,27 @@ module csu_clip_engine
     assign queue[e] = entry;
   end
 
+  // An entry is waiting until its job starts and taken until the datapath
+  // has read its operands.
+  function automatic logic [QUEUE_W-1:0] queue_next(input logic [QUEUE_W-1:0] index);
+    return (index == QUEUE_W'(QUEUE - 1)) ? '0 : index + 1'b1;
+  endfunction
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_read  <= '0;
-      queue_write <= '0;
-      queue_count <= '0;
+      queue_read    <= '0;
+      queue_write   <= '0;
+      queue_waiting <= '0;
+      queue_count   <= '0;
     end else begin
       if (queue_push) begin
-        queue_write <= queue_write + 1'b1;
+        queue_write <= queue_next(queue_write);
       end
       if (job_start) begin
-        queue_read <= queue_read + 1'b1;
+        queue_read <= queue_next(queue_read);
       end
-      queue_count <= queue_count + {3'd0, queue_push} - {3'd0, job_start};
+      queue_waiting <= queue_waiting + (QUEUE_W+1)'(queue_push) - (QUEUE_W+1)'(job_start);
+      queue_count   <= queue_count + (QUEUE_W+1)'(queue_push) - (QUEUE_W+1)'(operands_taken);
     end
   end
 
@@ -274,7 +323,7 @@ module csu_clip_engine
   end
 
   assign any_free      = |context_free;
-  assign clip_in_ready = any_free & (~input_valid | (inject & (input_index == 2'd2)));
+  assign clip_in_ready = any_free & (~input_valid | (entry_start & (input_index == 2'd2)));
   assign accept        = clip_in_valid & clip_in_ready;
 
   csu_clock_gate u_input_gate (
@@ -296,7 +345,7 @@ module csu_clip_engine
     end else if (accept) begin
       input_valid <= 1'b1;
       input_index <= '0;
-    end else if (inject) begin
+    end else if (entry_start) begin
       input_valid <= (input_index != 2'd2);
       input_index <= input_index + 2'd1;
     end
@@ -320,6 +369,7 @@ module csu_clip_engine
   logic                    walk_dry;
   logic                    walk_room;
   logic                    buffer_room;
+  logic                    polygon_room;
   logic                    walk_request;
   logic                    walk_read;
   logic                    walk_closing;
@@ -356,10 +406,13 @@ module csu_clip_engine
   // Every step may add one job and two buffer entries, and two steps are
   // in flight. The buffer check is registered a cycle early to keep it off
   // the read enable of the store.
-  assign walk_room      = (queue_count <= 4'(QUEUE - 3)) & buffer_room;
-  assign walk_select    = ~walk_active & (|context_ready);
+  // Only an emitting pass and a closing step, which may mark an empty
+  // polygon, take buffer entries.
+  assign walk_room      = (queue_count <= (QUEUE_W+1)'(QUEUE - 3))
+                        & ((buffer_room & polygon_room) | ~(walk_emit & ~walk_dry) & ~(walk_index == walk_count));
+  assign walk_select    = (~walk_active | walk_closing) & (|context_ready);
   assign walk_request   = walk_active & (walk_index < walk_count) & walk_room;
-  assign walk_read      = walk_request & ~datapath_read;
+  assign walk_read      = walk_request;
   assign walk_closing   = walk_active & (walk_index == walk_count) & walk_room;
   assign walk_step      = walk_read | walk_closing;
   assign walk_slot      = list_entry(walk_list, walk_index);
@@ -443,6 +496,7 @@ module csu_clip_engine
     read_corner.outside  <= {cs_rdata[383], cs_rdata[351], cs_rdata[319],
                              cs_rdata[287], cs_rdata[255], cs_rdata[223]};
     read_corner.distance <= plane_distance(cs_rdata, step_read.plane);
+    read_corner.operands <= lerp_operands(cs_rdata[191:0], step_read.plane);
     read_vertex          <= cs_rdata[CVTX_W-1:0];
   end
 
@@ -521,21 +575,21 @@ module csu_clip_engine
     allocate_kept     = step_evaluate_valid & step_evaluate.emit & ~step_evaluate.closing & ~b_outside;
     allocate_none     = step_evaluate_valid & step_evaluate.closing & result_none;
     cross_index       = buffer_write;
-    kept_index        = buffer_write + BUFFER_W'(allocate_cross);
-    buffer_write_next = buffer_write + BUFFER_W'(allocate_cross) + BUFFER_W'(allocate_kept)
-                      + BUFFER_W'(allocate_none);
+    kept_index        = buffer_step(buffer_write, {1'b0, allocate_cross});
+    buffer_write_next = buffer_step(buffer_write, {1'b0, allocate_cross} + {1'b0, allocate_kept}
+                                                  + {1'b0, allocate_none});
     mark_last         = step_evaluate_valid & step_evaluate.closing & step_evaluate.emit & ~result_none;
     mark_previous     = mark_last & ~allocate_cross;
 
     // the intersection always runs from the inside vertex to the outside one
     queue_entry.context_id       = step_evaluate.context_id;
     queue_entry.plane            = step_evaluate.plane;
-    queue_entry.destination      = step_evaluate.emit ? cross_index : new_slot;
+    queue_entry.destination      = step_evaluate.emit ? 5'(cross_index) : {1'b0, new_slot};
     queue_entry.final_pass       = step_evaluate.emit;
-    queue_entry.inside_slot      = a_outside ? corner_b.slot : corner_a.slot;
-    queue_entry.outside_slot     = a_outside ? corner_a.slot : corner_b.slot;
     queue_entry.inside_distance  = a_outside ? corner_b.distance : corner_a.distance;
     queue_entry.outside_distance = a_outside ? corner_a.distance : corner_b.distance;
+    queue_entry.inside_operands  = a_outside ? corner_b.operands : corner_a.operands;
+    queue_entry.outside_operands = a_outside ? corner_a.operands : corner_b.operands;
   end
 
   always_ff @(posedge clk) begin
@@ -568,7 +622,6 @@ module csu_clip_engine
   logic [BUFFER-1:0]   buffer_filled;
   logic [BUFFER-1:0]   buffer_last;
   logic [BUFFER-1:0]   buffer_none;
-  logic [2:0]          buffer_context [BUFFER];
   logic [BUFFER_W-1:0] buffer_read;
   logic                buffer_pop;
   logic                land;
@@ -585,8 +638,8 @@ module csu_clip_engine
   logic                out_gclk;
 
   assign land       = write_valid & write_final;
-  assign land_index = BUFFER_W'(write_address[3:0]);
-  assign last_index = buffer_write - BUFFER_W'(1);
+  assign land_index = BUFFER_W'(write_destination);
+  assign last_index = (buffer_write == '0) ? BUFFER_W'(BUFFER - 1) : buffer_write - BUFFER_W'(1);
   assign buffer_pop = (buffer_count != '0) & buffer_filled[buffer_read]
                     & (buffer_last[buffer_read] | (buffer_count > (BUFFER_W+1)'(1)))
                     & (~out_valid | clip_out_ready);
@@ -624,12 +677,10 @@ module csu_clip_engine
         buffer_filled[e]  <= 1'b0;
         buffer_last[e]    <= mark_last;
         buffer_none[e]    <= 1'b0;
-        buffer_context[e] <= step_evaluate.context_id;
       end else if ((kept_here || allocate_none) && kept_index == BUFFER_W'(e)) begin
         buffer_filled[e]  <= 1'b1;
         buffer_last[e]    <= allocate_none;
         buffer_none[e]    <= allocate_none;
-        buffer_context[e] <= step_evaluate.context_id;
       end else begin
         if (land_here) begin
           buffer_filled[e] <= 1'b1;
@@ -649,7 +700,7 @@ module csu_clip_engine
     end else begin
       buffer_write <= buffer_write_next;
       if (buffer_pop) begin
-        buffer_read <= buffer_read + BUFFER_W'(1);
+        buffer_read <= buffer_step(buffer_read, 2'd1);
       end
       buffer_count <= buffer_count_next;
     end
@@ -668,6 +719,58 @@ module csu_clip_engine
     end
   end
 
+  // ==========================================================================
+  // Polygon tags
+  // ==========================================================================
+  // Tag and sequence of each polygon in the buffer, in emission order, so
+  // that a context is free again once its final pass has been walked.
+  logic [TAG_W-1:0]   polygon_tag [POLYGONS];
+  logic [SEQ_W-1:0]   polygon_seq [POLYGONS];
+  logic [POLYGON_W-1:0] polygon_write;
+  logic [POLYGON_W-1:0] polygon_read;
+  logic [POLYGON_W:0] polygon_count;
+  logic [POLYGON_W:0] polygon_count_next;
+  logic               polygon_open;
+  logic               polygon_push;
+  logic               polygon_pop;
+
+  assign polygon_push = (allocate_cross | allocate_kept | allocate_none)
+                      & (step_evaluate.first | ~polygon_open);
+  assign polygon_pop  = out_load & buffer_last[buffer_read];
+  assign polygon_count_next = polygon_count + (POLYGON_W+1)'(polygon_push) - (POLYGON_W+1)'(polygon_pop);
+
+  always_ff @(posedge clk) begin
+    if (polygon_push) begin
+      polygon_tag[polygon_write] <= context_tag[step_evaluate.context_id];
+      polygon_seq[polygon_write] <= context_seq[step_evaluate.context_id];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      polygon_write <= '0;
+      polygon_read  <= '0;
+      polygon_count <= '0;
+      polygon_open  <= 1'b0;
+      polygon_room  <= 1'b0;
+    end else begin
+      if (polygon_push) begin
+        polygon_write <= polygon_write + 1'b1;
+      end
+      if (polygon_pop) begin
+        polygon_read <= polygon_read + 1'b1;
+      end
+      polygon_count <= polygon_count_next;
+      if (step_evaluate_valid && step_evaluate.closing) begin
+        polygon_open <= 1'b0;
+      end else if (polygon_push) begin
+        polygon_open <= 1'b1;
+      end
+      polygon_room <= (polygon_count_next + (POLYGON_W+1)'(walk_step) + (POLYGON_W+1)'(step_read_valid))
+                    <= (POLYGON_W+1)'(POLYGONS - 1);
+    end
+  end
+
   // output register
   csu_clock_gate u_out_gate (
     .clk     (clk),
@@ -680,8 +783,8 @@ module csu_clip_engine
     out_vertex <= buffer_none[buffer_read] ? '0 : buffer_vertex[buffer_read];
     out_last   <= buffer_last[buffer_read];
     out_none   <= buffer_none[buffer_read];
-    out_tag    <= context_tag[buffer_context[buffer_read]];
-    out_seq    <= context_seq[buffer_context[buffer_read]];
+    out_tag    <= polygon_tag[polygon_read];
+    out_seq    <= polygon_seq[polygon_read];
   end
 
   always_ff @(posedge clk) begin
@@ -704,9 +807,8 @@ module csu_clip_engine
   // ==========================================================================
   // Store read port
   // ==========================================================================
-  // The datapath's reads are fixed by its schedule and always win.
-  assign cs_ren   = datapath_read | walk_read;
-  assign cs_raddr = datapath_read ? datapath_read_address : {walk_context, walk_slot};
+  assign cs_ren   = walk_read;
+  assign cs_raddr = {walk_context, walk_slot};
 
   // ==========================================================================
   // Planner
@@ -738,15 +840,13 @@ module csu_clip_engine
   logic [CONTEXTS-1:0] context_written;
   logic [CONTEXTS-1:0] context_pushed;
   logic [CONTEXTS-1:0] context_kept;
-  logic [CONTEXTS-1:0] context_sent;
 
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
-      context_written[c] = write_valid & (write_context == 3'(c));
-      context_pushed[c]  = queue_push & (step_evaluate.context_id == 3'(c));
+      context_written[c] = (write_valid & ~write_final & (write_context == 3'(c)))
+                         | (entry_write & (entry_context == 3'(c)));
+      context_pushed[c]  = queue_push & ~step_evaluate.emit & (step_evaluate.context_id == 3'(c));
       context_kept[c]    = live & (step_evaluate.context_id == 3'(c));
-      context_sent[c]    = out_load & buffer_last[buffer_read]
-                         & (buffer_context[buffer_read] == 3'(c));
     end
   end
 
@@ -762,7 +862,7 @@ module csu_clip_engine
                                                     - {3'd0, context_written[c]};
         if (context_written[c] || context_kept[c]) begin
           contexts[c].mask <= contexts[c].mask
-                            | (context_written[c] ? write_outside : 6'd0)
+                            | (context_written[c] ? (entry_write ? entry_outside : write_outside) : 6'd0)
                             | (context_kept[c] ? walk_mask : 6'd0);
         end
 
@@ -773,7 +873,6 @@ module csu_clip_engine
               contexts[c].plane      <= NO_PLANE;
               contexts[c].final_pass <= 1'b0;
               contexts[c].checked    <= 1'b0;
-              contexts[c].finished   <= 1'b0;
               contexts[c].count      <= 4'd3;
               contexts[c].list       <= {24'd0, 4'd2, 4'd1, 4'd0};
               contexts[c].mask       <= '0;
@@ -813,11 +912,8 @@ module csu_clip_engine
             end
           end
           DONE: begin
-            // held until the datapath has read its endpoints and the last beat has gone
-            if (context_sent[c]) begin
-              contexts[c].finished <= 1'b1;
-            end
-            if (contexts[c].finished && contexts[c].pending == 4'd0) begin
+            // held until the intersections bound for its slots have landed
+            if (contexts[c].pending == 4'd0) begin
               contexts[c].state <= FREE;
             end
           end
@@ -836,7 +932,7 @@ module csu_clip_engine
     end
   end
 
-  assign busy = clip_in_valid | input_valid | datapath_busy | (buffer_count != '0)
+  assign busy = clip_in_valid | input_valid | entry_busy | datapath_busy | (buffer_count != '0)
               | out_valid | ~(&context_free);
 
 endmodule

@@ -6,6 +6,7 @@
 ../../../rtl/csu_clock_gate.sv
 ../../../tb/cells/ICGx1_ASAP7_75t_L.v
 ../../../rtl/csu_clip_datapath.sv
+../../../rtl/csu_clip_entry.sv
 ../../../rtl/csu_clip_engine.sv
 ../../../rtl/csu_sram_clip.sv
 ../../../tb/macros/fakeregfile_128x64.v
