@@ -89,8 +89,8 @@
       "+test=commit",
       "+test=reset +verilator+rand+reset+2",
       "+test=bist",
-      "+test=bist +sram_fault=g_clipstore[2]",
-      "+test=bist +sram_fault=g_pktq[1].g_part[2]"
+      "+test=bist +sram_fault=g_clipstore[2],g_pktq[1].g_part[2]",
+      "+test=clipall"
     ]
   },
   "spec": "doc/spec.rst",

@@ -126,7 +126,9 @@ Shadow write while a commit is busy        Refused with PSLVERR, no effect. Shad
 Core reset alone (rst_n)                   See 5.2. Everything in flight in the core is lost.
 APB reset alone (presetn)                  See 5.3. Traffic goes on. A commit in progress in the core finishes.
 Both resets                                Both of the above. After both end the block is as after power-up,
-                                           except the shadow registers, which keep their contents.
+                                           except the shadow registers, which keep their contents, and a
+                                           commit that the core had seen before its reset, which may still be
+                                           carried out (5.2).
 ========================================== ======================================================================
 
 4 Registers
@@ -244,9 +246,10 @@ it adds nothing to the minimum length of a reset in operation.
 
 At power-up the APB request flags hold unknown values until the APB
 domain's reset has acted. When both pins are low together from power-up,
-rst_n must therefore stay low for at least 40 core cycles after presetn
-falls (5 APB cycles for the APB reset to clear the request flags, then the
-core's request synchronizer). A shorter rst_n can let the core take a
+rst_n must therefore stay low for at least 5 APB cycles and then 3 core
+cycles after presetn falls (5 APB cycles for the APB reset to clear the
+request flags, then the core's request synchronizer), which is 40 core
+cycles at the nominal clocks. A shorter rst_n can let the core take a
 commit or BIST request of unknown value, which copies shadow registers
 that hold power-up values.
 
@@ -257,7 +260,8 @@ The core's ports close, every triangle and packet in flight is lost, the
 active configuration returns to its defaults and the position cache keeps
 its contents but no guarantee is given for slots written within the last
 two cycles. A commit or BIST request that is still pending from the APB
-side is carried out after the reset ends.
+side is carried out after the reset ends, and the ports stay closed until
+it has been, rather than opening on the 5th edge.
 
 5.3 APB reset alone
 -------------------
@@ -265,5 +269,6 @@ side is carried out after the reset ends.
 PREADY is low while the APB domain is in reset. The request flags return
 to idle and the busy flags read busy until the handshake is idle. A commit
 that the core has already started is completed, and one that it has not
-seen is dropped, so a commit is taken whole or not at all. Traffic is not
-affected.
+seen is dropped, so a commit is taken whole or not at all. A BIST request
+is dropped, and BIST_DONE, BIST_PASS and BIST_FAIL read zero after the
+reset, also after a finished test. Traffic is not affected.

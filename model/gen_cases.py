@@ -605,6 +605,79 @@ def case_corner():
     return stream
 
 
+def far_behind_triangle(rng, config):
+    """One vertex beyond the far plane and two with z <= w < 0."""
+    while True:
+        nx = rng.uniform(-0.8, 0.8)
+        ny = rng.uniform(-0.8, 0.8)
+        tri = [vertex_from_ndc(nx, ny, rng.uniform(1.01, 1.3), rng.uniform(0.5, 4.0))]
+        for _ in range(2):
+            tri.append(vertex_from_ndc(nx + rng.uniform(-0.3, 0.3), ny + rng.uniform(-0.3, 0.3),
+                                       rng.uniform(1.0, 3.0), -rng.uniform(0.5, 4.0)))
+        rng.shuffle(tri)
+        if m.process_triangle(tri, config, 0)[1]:
+            return tri
+
+
+def sized_clip_triangle(rng, config, size):
+    """A clipped triangle whose final polygon has the given size and a packet
+    for each fanned triangle."""
+    while True:
+        if size == m.MAX_POLYGON:
+            tri = nine_vertex_triangle(rng, config)
+        elif size == 4:
+            tri = clipped_triangle(rng, config, rng.choice(("near", "far", "guard")))
+        else:
+            tri = clipped_triangle(rng, config, rng.choice(("behind", "wide")))
+        classification, packets, final = m.process_triangle(tri, config, 0)
+        if classification == m.CLIP and final == size and len(packets) == size - 2:
+            return tri
+
+
+def case_clipall():
+    rng = random.Random(111)
+    stream = Stream(rng)
+    config = CLIP_CONFIG
+    kinds = ("near", "far", "guard", "wide", "near", "guard")
+    for k in range(300):
+        while True:
+            tri = clipped_triangle(rng, config, kinds[k % len(kinds)])
+            if m.process_triangle(tri, config, 0)[1]:
+                break
+        stream.fresh(tri)
+        if k % 10 == 4:
+            stream.fresh(far_behind_triangle(rng, config))
+    return stream
+
+
+def case_pool():
+    rng = random.Random(112)
+    stream = Stream(rng)
+    config = CLIP_CONFIG
+
+    # positions of the unclipped triangles, each in three banks
+    preloaded = []
+    for k in range(32):
+        slots = [512 + 12 * k + 4 * j + (k + j) % 4 for j in range(3)]
+        for slot, v in zip(slots, unclipped_triangle(rng, config)):
+            stream.write(v, slot)
+        preloaded.append(slots)
+
+    # An unclipped triangle whose packet waits at the output, a clipped
+    # triangle that cannot retire behind it and the unclipped ones that fill
+    # the pool, twice. The lone triangle between the two parts moves every
+    # later sequence number, and so every packet, to the other bank.
+    stream.next_slot = 0
+    for part in range(2):
+        if part == 1:
+            stream.fresh(unclipped_triangle(rng, config))
+        stream.fresh(unclipped_triangle(rng, config))
+        stream.fresh(sized_clip_triangle(rng, config, 4))
+        for k in range(200):
+            stream.triangle(preloaded[k % len(preloaded)])
+    return stream
+
+
 CASES = (
     ("throughput", case_throughput, MAIN_CONFIG, None,
      "Unclipped grid triangles, each in three banks, all positions loaded first."),
@@ -636,6 +709,16 @@ CASES = (
      "Unclipped triangles with w just above and below a W_FLOOR of 2^-125, "
      "then nine-vertex clipped triangles, each followed by 160 unclipped "
      "ones from preloaded slots that queue in the packet pool behind it."),
+    ("clipall", case_clipall, CLIP_CONFIG, None,
+     "Clipped triangles only, the clip engine's stress mix: near, far, "
+     "guard, wide, near and guard in turn, and after every tenth one a "
+     "triangle beyond the far plane at one vertex with z <= w < 0 at the "
+     "other two."),
+    ("pool", case_pool, CLIP_CONFIG, None,
+     "An unclipped and a clipped triangle followed by 200 unclipped ones "
+     "from preloaded slots, twice, the second time behind one more "
+     "unclipped triangle so that every packet lands in the other pool "
+     "bank."),
 )
 
 

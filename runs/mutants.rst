@@ -82,3 +82,36 @@ csu_intake_admission: bit 6 of               after a triangle of three or   admi
                                              other cycle, and admission     cycles
                                              stops in those cycles
 ============================================ ============================== ============================== ================================================
+
+4 The four survivors in the top-level testbench
+===============================================
+
+The sign-off mutation check runs only the top-level testbench, so each of
+the four survivors of section 3 was applied by hand to a copy of the RTL
+with the clip engine's rework and run through every run of the testbench.
+Three are now caught by the testbench. The fourth changes nothing that
+the ports can show.
+
+============================================ ==================================================== ====================================================
+Mutant                                       Test in the testbench                                Result with the mutant
+============================================ ==================================================== ====================================================
+classifier zero test of z bits 7:0           ``clipall`` run: 30 triangles beyond the far plane   ``packet 10: packet of triangle 5 differs (expected
+                                             at one vertex with z <= w < 0 at the other two       tag 1c01dbe07, seen tag 232328edb)``
+reorder free map, row 2 of bank 1            ``clipall`` run, pool phase: triangles taken with    ``the pool holds back 135 triangles, but 133 with
+                                             the rasterizer held off, counted twice, the second   every packet in the other bank``
+                                             time with every packet in the other bank
+intake clock-gate enable stuck on            none: equivalent at the ports                        every run passes
+admission issue count, bit 6                 ``latency`` run: 30 lone triangles, each followed    ``tri_ready low 4 cycles after a lone triangle was
+                                             by 24 cycles in which tri_ready must stay high       taken``
+============================================ ==================================================== ====================================================
+
+With the intake's clock gate held open, only the intake's flight entry and
+issue tag registers load in idle cycles. Both are read only together with
+their valid flags and are written again on the edge that reads them, so
+no port differs. A run of all twelve runs with a hash of every core-side
+output in each core cycle and every APB output in each APB cycle gave the
+same hashes with and without the mutant. The testbench may not look
+inside the block (the sign-off design check refuses a reference into the
+design), so this mutant is caught by the project's idle check alone, as
+section 3 gives. If the sign-off draw picks it again, it counts as a
+survivor that the top-level testbench cannot see.
