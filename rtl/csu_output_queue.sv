@@ -344,8 +344,11 @@ module csu_output_queue #(
   // ==========================================================================
   // Output register and skid
   // ==========================================================================
-  // Entry 0 drives ras_data and entry 1 is the skid. Each loads through its
-  // own clock gate, so neither needs a hold path.
+  // Entry 0 drives ras_data and entry 1 is the skid. ras_ready reaches
+  // neither clock gate, because a gate's enable must settle well before the
+  // registers' mean clock arrival that the port budget counts from. The
+  // skid also loads when the output register leaves at that edge, which
+  // nothing reads, and the output register holds through a select.
   //
   // The newest packet of a fanned triangle is held until a later packet is
   // behind it or its descriptor has retired. A fanned triangle that the pipe
@@ -359,6 +362,7 @@ module csu_output_queue #(
   logic             read_closed;
   logic             main_free;
   logic             load_main;
+  logic             open_main;
   logic             load_skid;
   logic             gclk_main;
   logic             gclk_skid;
@@ -377,14 +381,17 @@ module csu_output_queue #(
   end
 
   assign main_free = ~out_valid[0] | pop;
-  assign load_main = main_free & (out_valid[1] | incoming_valid);
-  assign load_skid = incoming_valid & (~main_free | out_valid[1]);
+  assign open_main = out_valid[1] | incoming_valid;
+  assign load_main = main_free & open_main;
+  assign load_skid = incoming_valid & (out_valid[0] | out_valid[1]);
 
-  csu_clock_gate u_cg_main (.clk(clk), .en(load_main), .test_en(test_en), .gclk(gclk_main));
+  csu_clock_gate u_cg_main (.clk(clk), .en(open_main), .test_en(test_en), .gclk(gclk_main));
   csu_clock_gate u_cg_skid (.clk(clk), .en(load_skid), .test_en(test_en), .gclk(gclk_skid));
 
   always_ff @(posedge gclk_main) begin
-    out_main <= out_valid[1] ? out_skid : incoming;
+    if (load_main) begin
+      out_main <= out_valid[1] ? out_skid : incoming;
+    end
   end
 
   always_ff @(posedge gclk_skid) begin
