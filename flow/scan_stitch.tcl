@@ -44,16 +44,22 @@ proc strip_order {flops} {
 
 # The first stage of a synchronizer must not end a chain, where the scan
 # input or output would join it to an unsynchronized path. Such a flop at an
-# end trades places with the middle one.
+# end trades places with the next flop from the middle on that is not one.
+proc first_stage {inst} {
+  return [regexp {sync_stage1|reset[^ ]*[./]s1$} [$inst getName]]
+}
+
 proc keep_ends_clear {chain} {
   set middle [expr {[llength $chain] / 2}]
   foreach end [list 0 [expr {[llength $chain] - 1}]] {
-    if {[regexp {sync_stage1|reset[^ ]*[./]s1$} [[lindex $chain $end] getName]]} {
-      set swap  [lindex $chain $middle]
-      set chain [lreplace $chain $middle $middle [lindex $chain $end]]
-      set chain [lreplace $chain $end $end $swap]
+    if {![first_stage [lindex $chain $end]]} continue
+    while {[first_stage [lindex $chain $middle]]} {
       incr middle
     }
+    set swap  [lindex $chain $middle]
+    set chain [lreplace $chain $middle $middle [lindex $chain $end]]
+    set chain [lreplace $chain $end $end $swap]
+    incr middle
   }
   return $chain
 }

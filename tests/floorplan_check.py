@@ -12,8 +12,11 @@ FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 PLATFORM = os.path.join(FLOW_HOME, "platforms", "asap7")
 SRAMS = ("fakeram_256x64", "fakeregfile_128x64", "fakeram7_128x64", "fakeram7_64x256")
 
-TARGET_UTILIZATION = 63.0
-UTILIZATION_TOLERANCE = 1.5
+# The outline was frozen with the RTL at 62.8%. A later RTL change raises
+# the share in the same outline, which is held at 70% at most so that
+# timing repair and the clock tree keep room.
+FROZEN_DIE = (301.32, 200.88)
+MAX_UTILIZATION = 70.0
 SCAN_CHAINS = 16
 APB_CHAIN = 15
 KEEPOUT_LAYERS = ["M%d" % n for n in range(1, 8)]
@@ -246,6 +249,8 @@ def check_outline(checker, layout, config):
     checker.check(abs(width / height - 1.5) < 0.005, "die aspect 3:2", "%.2f x %.2f um" % (width, height))
     checker.check(abs(width - float(config["DIE_WIDTH"])) < 0.01 and abs(height - float(config["DIE_HEIGHT"])) < 0.01,
                   "die as configured", "%.2f x %.2f um" % (width, height))
+    checker.check(abs(width - FROZEN_DIE[0]) < 0.01 and abs(height - FROZEN_DIE[1]) < 0.01,
+                  "die as frozen", "%.2f x %.2f um" % (width, height))
 
 
 def check_utilization(checker, layout, config, sizes, synth_report):
@@ -258,15 +263,10 @@ def check_utilization(checker, layout, config, sizes, synth_report):
     core = (float(config["DIE_WIDTH"]) - 2 * margin) * (float(config["DIE_HEIGHT"]) - 2 * margin)
     utilization = 100.0 * area / core
 
-    # The 3:2 outline on the row and site grid (0.54 um by 0.81 um steps)
-    # that gives 63% for this area
-    step = 1
-    while (0.81 * step - 2 * margin) * (0.54 * step - 2 * margin) < area / (TARGET_UTILIZATION / 100.0):
-        step += 1
-    checker.check(abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
-                  "starting utilization near 63%",
-                  "%.1f%% (%.0f um2 of cells and %.0f um2 of SRAMs in %.0f um2); 63%% needs a die of %.2f x %.2f um" %
-                  (utilization, cells, srams, core, 0.81 * step, 0.54 * step))
+    checker.check(utilization <= MAX_UTILIZATION,
+                  "starting utilization at most %.0f%%" % MAX_UTILIZATION,
+                  "%.1f%% (%.0f um2 of cells and %.0f um2 of SRAMs in %.0f um2)" %
+                  (utilization, cells, srams, core))
 
 
 def keepout_box(layout, config):
