@@ -211,7 +211,7 @@ check-x:
 	tools/checks/x_check.sh netlist $(CHECKS)/x_netlist $(X_NETLIST) || status=1; exit $$status
 
 # No macro enable and no unit clock-gate enable high or unknown in 4,000
-# cycles without traffic
+# cycles after reset, after a commit, after a drained stream and after BIST
 check-idle-sram:
 	status=0; tools/checks/idle_sram.sh rtl $(CHECKS)/idle_sram_rtl $(RTL_FILES) || status=1; \
 	tools/checks/idle_sram.sh netlist $(CHECKS)/idle_sram_netlist $(X_NETLIST) || status=1; exit $$status
@@ -245,10 +245,18 @@ power-ratios:
 check-fixtures:
 	$(EXPECT) 1 $(CHECKS)/fixtures/x.log -p 'X CHECK FAIL: vtx_ready is x' -- \
 	  tools/checks/x_check.sh rtl $(CHECKS)/fixtures/x $(FIXTURES)/x_unreset_csu.sv rtl/csu_reset_sync.sv
-	$(EXPECT) 1 $(CHECKS)/fixtures/idle_sram.log -p '^IDLE SRAM FAIL: g_pktq\[1\]\.g_part\[2\]\.u_ram\.u_macro ce_in at' -- \
+	$(EXPECT) 1 $(CHECKS)/fixtures/idle_sram.log -p '^IDLE SRAM FAIL: g_pktq\[1\]\.g_part\[2\]\.u_ram\.u_macro ce_in at .* reset window' -- \
 	  env IDLE_SRAM_PLUSARGS=+force_enable tools/checks/idle_sram.sh rtl $(CHECKS)/fixtures/idle_sram $(RTL_FILES)
-	$(EXPECT) 1 $(CHECKS)/fixtures/idle_gate.log -p '^IDLE SRAM FAIL: u_cg_intake\.u_icg ENA at' -- \
+	$(EXPECT) 1 $(CHECKS)/fixtures/idle_gate.log -p '^IDLE SRAM FAIL: u_cg_intake\.u_icg ENA at .* reset window' -- \
 	  env IDLE_SRAM_PLUSARGS=+force_gate tools/checks/idle_sram.sh rtl $(CHECKS)/fixtures/idle_gate $(RTL_FILES)
+	$(EXPECT) 1 $(CHECKS)/fixtures/idle_commit.log -p '^IDLE SRAM FAIL: g_pktq\[1\]\.g_part\[2\]\.u_ram\.u_macro ce_in at .* commit window cycle 2001 ' -- \
+	  env IDLE_SRAM_PLUSARGS=+force_enable=commit tools/checks/idle_sram.sh rtl $(CHECKS)/fixtures/idle_commit $(RTL_FILES)
+	$(EXPECT) 1 $(CHECKS)/fixtures/idle_traffic.log -p '^IDLE SRAM FAIL: u_cg_intake\.u_icg ENA at .* traffic window cycle 2001 ' -- \
+	  env IDLE_SRAM_PLUSARGS=+force_gate=traffic tools/checks/idle_sram.sh rtl $(CHECKS)/fixtures/idle_traffic $(RTL_FILES)
+	$(EXPECT) 1 $(CHECKS)/fixtures/idle_bist.log -p '^IDLE SRAM FAIL: g_pktq\[1\]\.g_part\[2\]\.u_ram\.u_macro ce_in at .* bist window cycle 2001 ' -- \
+	  env IDLE_SRAM_PLUSARGS=+force_enable=bist tools/checks/idle_sram.sh rtl $(CHECKS)/fixtures/idle_bist $(RTL_FILES)
+	$(EXPECT) 1 $(CHECKS)/fixtures/idle_bist_limit.log -p '^IDLE SRAM FAIL: bist window never opened' -- \
+	  env IDLE_SRAM_PLUSARGS=+bist_limit=1000 tools/checks/idle_sram.sh rtl $(CHECKS)/fixtures/idle_bist_limit $(RTL_FILES)
 	$(EXPECT) 1 $(CHECKS)/fixtures/slvt.log -p 'SLVT is 40.0%' -- \
 	  python3 tests/checks/vt_share.py $(FIXTURES)/slvt_share_40.v --design design.json
 	$(EXPECT) 1 $(CHECKS)/fixtures/scan.log -p 'chain 9: after 1 flops' -p '^  9 .* none  FAIL' -- \

@@ -5,13 +5,26 @@
 
 package idle_sram_pkg;
 
-  localparam int REPORT_LIMIT = 20;
+  localparam int REPORT_LIMIT  = 20;
+  localparam int WINDOW_CYCLES = 4000;
 
-  bit    watching      = 1'b0;
-  int    failures      = 0;
-  int    enable_pins   = 0;
+  int    failures    = 0;
+  int    enable_pins = 0;
   string macro_names[$];
   string gate_names[$];
+
+  // Core edges so far. A pin sampled on a falling edge is the value taken at
+  // the next rising edge, number cycle + 1.
+  longint cycle = 0;
+
+  // Current window. Edges up to marker + allowance are the drain, in which
+  // a high pin only moves drain_seen on. The WINDOW_CYCLES edges after it
+  // are watched.
+  bit     window_active    = 1'b0;
+  string  window_name      = "";
+  longint window_marker    = 0;
+  int     window_allowance = 0;
+  int     drain_seen       = 0;
 
   // The unit clock gates of the top level, each open only while its unit
   // has work. A netlist has no package, so the pipe gates go by their name.
@@ -65,6 +78,25 @@ package idle_sram_pkg;
     end
   endfunction
 
+  function automatic bit watched_edge(longint number);
+    return window_active && number > window_marker + window_allowance
+        && number <= window_marker + window_allowance + WINDOW_CYCLES;
+  endfunction
+
+  // Called on the falling edge
+  function automatic void check_pin(string pin, logic value);
+    longint number;
+
+    number = cycle + 1;
+    if (!window_active || value === 1'b0 || number <= window_marker) return;
+    if (number <= window_marker + window_allowance) begin
+      if (number - window_marker > drain_seen) drain_seen = int'(number - window_marker);
+    end else if (watched_edge(number)) begin
+      report($sformatf("%s at %0t ps, value %b, %s window cycle %0d of %0d", pin, $time, value, window_name,
+                       number - window_marker - window_allowance, WINDOW_CYCLES));
+    end
+  endfunction
+
 endpackage
 
 // ============================================================================
@@ -93,14 +125,8 @@ module idle_sram_watch #(
   end
 
   always @(negedge clk) begin
-    if (watching) begin
-      if (first_enable !== 1'b0) begin
-        report($sformatf("%s %s at %0t ps, value %b", name, FIRST_PIN, $time, first_enable));
-      end
-      if (second_enable !== 1'b0) begin
-        report($sformatf("%s %s at %0t ps, value %b", name, SECOND_PIN, $time, second_enable));
-      end
-    end
+    check_pin({name, " ", FIRST_PIN}, first_enable);
+    check_pin({name, " ", SECOND_PIN}, second_enable);
   end
 
 endmodule
@@ -123,9 +149,7 @@ module idle_gate_watch (
   end
 
   always @(negedge clk) begin
-    if (watching && watched && enable !== 1'b0) begin
-      report($sformatf("%s ENA at %0t ps, value %b", name, $time, enable));
-    end
+    if (watched) check_pin({name, " ENA"}, enable);
   end
 
 endmodule
@@ -148,21 +172,43 @@ module idle_sram_tb;
   localparam int APB_HALF_PS       = 2500;
   localparam int CORE_RESET_CYCLES = 40;
   localparam int APB_RESET_CYCLES  = 8;
-  localparam int SETTLE_CYCLES     = 16;
-  localparam int WINDOW_CYCLES     = 2000;
   localparam int MACROS            = 22;
   localparam int PACKET_WIDTH      = 768;
   localparam int APB_WAIT_LIMIT    = 64;
   localparam int STATUS_READ_LIMIT = 2000;
+  localparam int INPUT_DEPTH       = 16384;
+  localparam int TRIANGLE_DEPTH    = 8192;
+
+  // Edges from the request to the reopened ports, and from the BIST start
+  // to its end. The march takes about 2,600 edges.
+  localparam int PORT_LIMIT = 2000;
+  localparam int BIST_LIMIT = 20000;
+
+  // Windows and the edges allowed for the drain after each marker. An
+  // enable register follows its busy flags by one edge. A stream can end in
+  // triangles that send nothing, which no port marks. The clipstress and
+  // random streams cut after a triangle clipped away left an enable high for
+  // up to 146 edges after their last transfer, hence 256 for traffic.
+  localparam int WINDOWS = 4;
+  localparam string WINDOW_NAMES [WINDOWS] = '{"reset", "commit", "traffic", "bist"};
+  localparam int    ALLOWANCE    [WINDOWS] = '{2, 2, 256, 4};
+  localparam string MARKERS      [WINDOWS] = '{"input ports open after rst_n",
+                                               "input ports reopen after the commit",
+                                               "last transfer of the stream",
+                                               "input ports reopen after the BIST"};
 
   localparam logic [11:0] REG_ID         = 12'h000;
   localparam logic [11:0] REG_STATUS     = 12'h004;
   localparam logic [11:0] REG_CONTROL    = 12'h008;
+  localparam logic [11:0] REG_BIST_FAIL  = 12'h00C;
   localparam logic [11:0] REG_SHADOW     = 12'h010;
   localparam logic [31:0] ID_VALUE       = 32'h4353_5501;
   localparam logic [31:0] COMMIT_BUSY    = 32'h1;
   localparam logic [31:0] BIST_BUSY      = 32'h2;
+  localparam logic [31:0] BIST_DONE      = 32'h4;
+  localparam logic [31:0] BIST_PASS      = 32'h8;
   localparam logic [31:0] CONTROL_COMMIT = 32'h1;
+  localparam logic [31:0] CONTROL_BIST   = 32'h2;
 
   // ==========================================================================
   // Block
@@ -171,14 +217,18 @@ module idle_sram_tb;
   logic                    pclk = 1'b0;
   logic                    rst_n = 1'b0;
   logic                    presetn = 1'b0;
+  logic                    vtx_valid = 1'b0;
+  logic                    vtx_ready;
+  logic [143:0]            vtx_data = '0;
+  logic                    tri_valid = 1'b0;
+  logic                    tri_ready;
+  logic [63:0]             tri_data = '0;
   logic                    apb_psel = 1'b0;
   logic                    apb_penable = 1'b0;
   logic                    apb_pwrite = 1'b0;
   logic [11:0]             apb_paddr = '0;
   logic [31:0]             apb_pwdata = '0;
   logic [3:0]              apb_pstrb = '0;
-  logic                    vtx_ready;
-  logic                    tri_ready;
   logic                    ras_valid;
   logic [PACKET_WIDTH-1:0] ras_data;
   logic [31:0]             apb_prdata;
@@ -191,12 +241,12 @@ module idle_sram_tb;
     .rst_n       (rst_n),
     .pclk        (pclk),
     .presetn     (presetn),
-    .vtx_valid   (1'b0),
+    .vtx_valid   (vtx_valid),
     .vtx_ready   (vtx_ready),
-    .vtx_data    (144'd0),
-    .tri_valid   (1'b0),
+    .vtx_data    (vtx_data),
+    .tri_valid   (tri_valid),
     .tri_ready   (tri_ready),
-    .tri_data    (64'd0),
+    .tri_data    (tri_data),
     .ras_valid   (ras_valid),
     .ras_ready   (1'b1),
     .ras_data    (ras_data),
@@ -227,23 +277,7 @@ module idle_sram_tb;
   always #APB_HALF_PS pclk = ~pclk;
 
   // ==========================================================================
-  // Idle cycles
-  // ==========================================================================
-  int idle_cycles = 0;
-
-  always @(negedge clk) begin
-    if (watching) idle_cycles++;
-  end
-
-  task automatic watch(input int cycles);
-    repeat (SETTLE_CYCLES) @(posedge clk);
-    watching = 1'b1;
-    repeat (cycles) @(posedge clk);
-    watching = 1'b0;
-  endtask
-
-  // ==========================================================================
-  // APB master
+  // Stop
   // ==========================================================================
   task automatic stop(string message);
     report(message);
@@ -251,6 +285,192 @@ module idle_sram_tb;
     $finish;
   endtask
 
+  // ==========================================================================
+  // Test case
+  // ==========================================================================
+  logic [31:0]  config_words   [8];
+  logic [159:0] input_words    [INPUT_DEPTH];
+  logic [31:0]  triangle_words [TRIANGLE_DEPTH];
+  int           record_count;
+  int           triangle_count;
+  int           packet_count;
+  int           clipped_count;
+
+  task automatic load_case(input string folder);
+    logic [3:0] kind;
+
+    foreach (config_words[i]) config_words[i] = 'x;
+    foreach (input_words[i]) input_words[i] = 'x;
+    foreach (triangle_words[i]) triangle_words[i] = 'x;
+    $readmemh({folder, "/config.hex"}, config_words);
+    $readmemh({folder, "/input.hex"}, input_words);
+    $readmemh({folder, "/triangles.hex"}, triangle_words);
+
+    foreach (config_words[i]) begin
+      if ($isunknown(config_words[i])) stop($sformatf("no configuration word %0d in %s", i, folder));
+    end
+
+    // records up to the end record, kind 1 vertex and 2 triangle
+    record_count = -1;
+    triangle_count = 0;
+    for (int i = 0; i < INPUT_DEPTH; i++) begin
+      kind = input_words[i][159:156];
+      if (kind === 4'd0) begin
+        record_count = i;
+        break;
+      end
+      if (kind === 4'd2) begin
+        triangle_count++;
+      end else if (kind !== 4'd1) begin
+        stop($sformatf("input record %0d of %s has kind %h", i, folder, kind));
+      end
+    end
+    if (record_count < 0) stop($sformatf("no end record in %s/input.hex", folder));
+    if (triangle_count > TRIANGLE_DEPTH) stop($sformatf("%s holds over %0d triangles", folder, TRIANGLE_DEPTH));
+
+    // packets of each triangle in bits 7:4, clip engine class 2 in bits 1:0
+    packet_count = 0;
+    clipped_count = 0;
+    for (int t = 0; t < triangle_count; t++) begin
+      if ($isunknown(triangle_words[t])) stop($sformatf("no triangle word %0d in %s", t, folder));
+      packet_count += int'(triangle_words[t][7:4]);
+      if (triangle_words[t][1:0] == 2'd2) clipped_count++;
+    end
+  endtask
+
+  // ==========================================================================
+  // Windows
+  // ==========================================================================
+  localparam int ARM_NONE   = 0;
+  localparam int ARM_REOPEN = 1;
+  localparam int ARM_DRAIN  = 2;
+
+  int     arm_kind      = ARM_NONE;
+  int     arm_window    = 0;
+  bit     closed_seen   = 1'b0;
+  int     watched_index = -1;
+  longint idle_cycles   = 0;
+  int     windows_done  = 0;
+
+  function automatic void open_window(int index, longint marker);
+    window_name      = WINDOW_NAMES[index];
+    window_marker    = marker;
+    window_allowance = ALLOWANCE[index];
+    drain_seen       = 0;
+    window_active    = 1'b1;
+    arm_kind         = ARM_NONE;
+  endfunction
+
+  // The window opens at its marker edge, found by the port monitor
+  function automatic void arm(int index, int kind);
+    arm_window  = index;
+    arm_kind    = kind;
+    closed_seen = 1'b0;
+  endfunction
+
+  task automatic run_window(input int index, input longint limit, input string waiting_for);
+    longint deadline;
+    longint first;
+    string  name;
+
+    deadline = cycle + limit;
+    while (!window_active) begin
+      @(posedge clk);
+      if (cycle > deadline) begin
+        stop($sformatf("%s window never opened: %s not seen within %0d cycles", WINDOW_NAMES[index],
+                       waiting_for, limit));
+      end
+    end
+
+    first = window_marker + window_allowance + 1;
+    wait (cycle >= first - 1);
+    watched_index = index;
+    wait (cycle >= first + WINDOW_CYCLES - 1);
+    @(posedge clk);
+    window_active = 1'b0;
+    watched_index = -1;
+    windows_done++;
+    name = WINDOW_NAMES[index];
+    while (name.len() < 7) name = {name, " "};
+    $display("IDLE SRAM WINDOW %s start cycle %6d  length %0d  marker cycle %6d (%s), drain %0d of %0d allowed",
+             name, first, WINDOW_CYCLES, window_marker, MARKERS[index], drain_seen, window_allowance);
+  endtask
+
+  // ==========================================================================
+  // Port monitor and stream driver
+  // ==========================================================================
+  // Inputs change on the falling edge only. The values seen there hold
+  // across the next rising edge, so every transfer is judged there, which
+  // keeps the netlist's zero-delay flops out of the race.
+  bit     stream_active  = 1'b0;
+  int     next_record    = 0;
+  int     packets_taken  = 0;
+  bit     vtx_fire       = 1'b0;
+  bit     tri_fire       = 1'b0;
+  longint last_transfer  = 0;
+
+  always @(posedge clk) cycle++;
+
+  function automatic void offer_records();
+    logic [3:0] kind;
+
+    while (next_record < record_count) begin
+      kind = input_words[next_record][159:156];
+      if (kind == 4'd2) begin
+        // every earlier vertex taken on an earlier edge
+        if (tri_valid || vtx_valid) break;
+        tri_valid = 1'b1;
+        tri_data  = input_words[next_record][63:0];
+      end else begin
+        // the earlier triangle may be taken on the same edge
+        if (vtx_valid || (tri_valid && tri_ready !== 1'b1)) break;
+        vtx_valid = 1'b1;
+        vtx_data  = input_words[next_record][143:0];
+      end
+      next_record++;
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    bit ports_open;
+    bit ras_fire;
+
+    // transfers of the last rising edge
+    if (vtx_fire) vtx_valid = 1'b0;
+    if (tri_fire) tri_valid = 1'b0;
+    if (stream_active) offer_records();
+
+    // transfers of the next one
+    vtx_fire = vtx_valid && vtx_ready === 1'b1;
+    tri_fire = tri_valid && tri_ready === 1'b1;
+    ras_fire = ras_valid === 1'b1;
+    if (vtx_fire || tri_fire || ras_fire) last_transfer = cycle + 1;
+    if (ras_fire) begin
+      packets_taken++;
+      if (packets_taken > packet_count) report($sformatf("packet %0d at %0t ps, beyond the %0d of the case",
+                                                         packets_taken, $time, packet_count));
+    end
+    if (stream_active && $isunknown(ras_valid)) stop($sformatf("ras_valid is %b at %0t ps", ras_valid, $time));
+
+    check_pin("ras_valid", ras_valid);
+    if (watched_edge(cycle + 1)) idle_cycles++;
+
+    // markers
+    ports_open = vtx_ready === 1'b1 && tri_ready === 1'b1;
+    if (arm_kind == ARM_REOPEN) begin
+      if (!ports_open) closed_seen = 1'b1;
+      else if (closed_seen) open_window(arm_window, cycle + 1);
+    end
+    if (arm_kind == ARM_DRAIN && next_record == record_count && !(vtx_valid && !vtx_fire)
+        && !(tri_valid && !tri_fire) && packets_taken == packet_count) begin
+      stream_active = 1'b0;
+      open_window(arm_window, last_transfer);
+    end
+  end
+
+  // ==========================================================================
+  // APB master
+  // ==========================================================================
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] read_data);
     int waits;
@@ -342,11 +562,28 @@ module idle_sram_tb;
   endfunction
 
   // ==========================================================================
-  // Fault for the check's own test
+  // Faults for the check's own tests
   // ==========================================================================
+  // +force_enable and +force_gate hold one pin high for one edge halfway
+  // through the reset window, or through the window named after the '='
+  function automatic int fault_window(string plusarg);
+    string name;
+
+    if (!$value$plusargs({plusarg, "=%s"}, name)) return 0;
+    foreach (WINDOW_NAMES[i]) begin
+      if (WINDOW_NAMES[i] == name) return i;
+    end
+    $error("IDLE SRAM FAIL: +%s names no window: %s", plusarg, name);
+    $finish;
+    return 0;
+  endfunction
+
   initial begin
+    int index;
+
     if ($test$plusargs("force_enable")) begin
-      wait (watching);
+      index = fault_window("force_enable");
+      wait (watched_index == index);
       repeat (WINDOW_CYCLES / 2) @(posedge clk);
 `ifdef IDLE_SRAM_NETLIST
       force dut.\g_pktq[1].g_part[2].u_ram.u_macro .ce_in = 1'b1;
@@ -363,8 +600,11 @@ module idle_sram_tb;
   end
 
   initial begin
+    int index;
+
     if ($test$plusargs("force_gate")) begin
-      wait (watching);
+      index = fault_window("force_gate");
+      wait (watched_index == index);
       repeat (WINDOW_CYCLES / 2) @(posedge clk);
 `ifdef IDLE_SRAM_NETLIST
       force dut.\u_cg_intake.u_icg .ENA = 1'b1;
@@ -383,18 +623,17 @@ module idle_sram_tb;
   // ==========================================================================
   // Run
   // ==========================================================================
-  logic [31:0] config_words [8];
-  string       config_file = "tests/cases/throughput/config.hex";
+  string case_folder = "tests/cases/random";
+  int    bist_limit  = BIST_LIMIT;
 
   initial begin
     logic [31:0] data;
 
-    void'($value$plusargs("config=%s", config_file));
-    foreach (config_words[i]) config_words[i] = 'x;
-    $readmemh(config_file, config_words);
-    foreach (config_words[i]) begin
-      if ($isunknown(config_words[i])) stop($sformatf("no configuration word %0d in %s", i, config_file));
-    end
+    void'($value$plusargs("case=%s", case_folder));
+    void'($value$plusargs("bist_limit=%d", bist_limit));
+    load_case(case_folder);
+    $display("INFO case %s: %0d records, %0d triangles, %0d of them clipped, %0d packets", case_folder,
+             record_count, triangle_count, clipped_count, packet_count);
 
     #1;
     expect_macros();
@@ -402,6 +641,7 @@ module idle_sram_tb;
 
     // Both pins are low from power-up, and rst_n outlasts the APB side's
     // clearing of its request flags (Interface, Resets)
+    arm(0, ARM_REOPEN);
     fork
       begin
         repeat (APB_RESET_CYCLES) @(posedge pclk);
@@ -415,27 +655,56 @@ module idle_sram_tb;
       end
     join
 
-    apb_read(REG_ID, data);
-    if (data !== ID_VALUE) stop($sformatf("ID read %h, expected %h", data, ID_VALUE));
-    wait_busy_clear(COMMIT_BUSY | BIST_BUSY);
+    // Idle after reset, with the ID and STATUS read inside the window
+    fork
+      run_window(0, PORT_LIMIT, "open input ports");
+      begin
+        apb_read(REG_ID, data);
+        if (data !== ID_VALUE) stop($sformatf("ID read %h, expected %h", data, ID_VALUE));
+        wait_busy_clear(COMMIT_BUSY | BIST_BUSY);
+      end
+    join
 
-    // Idle at the active defaults
-    watch(WINDOW_CYCLES);
-
-    // Commit of the throughput run's configuration, not watched
+    // Idle after a commit of the case's configuration
     foreach (config_words[i]) apb_write(REG_SHADOW + 12'(4 * i), config_words[i]);
-    apb_write(REG_CONTROL, CONTROL_COMMIT);
-    wait_busy_clear(COMMIT_BUSY);
+    arm(1, ARM_REOPEN);
+    fork
+      run_window(1, PORT_LIMIT, "the ports closing and reopening after CONTROL.COMMIT");
+      begin
+        apb_write(REG_CONTROL, CONTROL_COMMIT);
+        wait_busy_clear(COMMIT_BUSY);
+      end
+    join
 
-    // Idle after the commit
-    watch(WINDOW_CYCLES);
+    // Idle after the whole stream, every packet taken
+    arm(2, ARM_DRAIN);
+    @(posedge clk);
+    stream_active = 1'b1;
+    run_window(2, 40 * (record_count + packet_count) + 10000, "the end of the stream");
 
+    // Idle after a memory test
+    arm(3, ARM_REOPEN);
+    fork
+      run_window(3, bist_limit, "the ports reopening after CONTROL.BIST_START");
+      begin
+        apb_write(REG_CONTROL, CONTROL_BIST);
+        wait_busy_clear(BIST_BUSY);
+        apb_read(REG_STATUS, data);
+        if ((data & (BIST_DONE | BIST_PASS)) !== (BIST_DONE | BIST_PASS)) begin
+          stop($sformatf("STATUS %h after the BIST, done and pass expected", data));
+        end
+        apb_read(REG_BIST_FAIL, data);
+        if (data !== 32'h0) stop($sformatf("BIST_FAIL %h after the BIST", data));
+      end
+    join
+
+    if (windows_done != WINDOWS) report($sformatf("%0d of %0d windows watched", windows_done, WINDOWS));
     if (failures > 0) begin
       $error("IDLE SRAM FAIL: %0d faults on %0d macros, %0d enable pins, %0d unit clock gates, %0d idle cycles",
              failures, macro_names.size(), enable_pins, gate_names.size(), idle_cycles);
     end else begin
-      $display("IDLE SRAM PASS: %0d macros, %0d enable pins, %0d unit clock gates, %0d idle cycles",
-               macro_names.size(), enable_pins, gate_names.size(), idle_cycles);
+      $display("IDLE SRAM PASS: %0d macros, %0d enable pins, %0d unit clock gates, %0d windows, %0d idle cycles",
+               macro_names.size(), enable_pins, gate_names.size(), windows_done, idle_cycles);
     end
     $finish;
   end
