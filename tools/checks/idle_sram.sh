@@ -18,14 +18,14 @@ project=$(cd "$(dirname "$0")/../.." && pwd)
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 cell_models=$flow_home/platforms/asap7/verilog/stdcell
 time_limit=${IDLE_SRAM_SECONDS:-1800}
-config_file=$project/tests/cases/throughput/config.hex
+case_dir=$project/tests/cases/${IDLE_SRAM_CASE:-random}
 
 mkdir -p "$out_dir"
 list=$out_dir/files.f
 log=$out_dir/sim.log
 : > "$list"
 
-for source in "$@" "$config_file"; do
+for source in "$@" "$case_dir"/{config,input,triangles}.hex; do
   if [[ ! -f $source ]]; then
     echo "IDLE SRAM ERROR: missing file $source"
     exit 2
@@ -64,7 +64,7 @@ echo "$project/tests/checks/idle_sram_tb.sv" >> "$list"
 # ----------------------------------------------------------------------------
 # Run
 # ----------------------------------------------------------------------------
-options=(--top idle_sram_tb --timescale 1ps/1ps --threads 4 --seed 1 "+config=$config_file"
+options=(--top idle_sram_tb --timescale 1ps/1ps --threads 4 --seed 1 "+case=$case_dir"
          ${IDLE_SRAM_PLUSARGS:-})
 [[ $mode == netlist ]] && options+=(-nospecify -D IDLE_SRAM_NETLIST)
 
@@ -72,5 +72,6 @@ echo "poppy sim -f $list ${options[*]}" > "$out_dir/command.txt"
 timeout "$time_limit" poppy sim -f "$list" "${options[@]}" > "$log" 2>&1
 status=$?
 
+grep '^IDLE SRAM WINDOW' "$log"
 python3 "$project/tests/checks/sim_verdict.py" "$log" --status "$status" \
   --pass-line "IDLE SRAM PASS" --fail-line "IDLE SRAM FAIL" --name "Idle SRAM check ($mode)"
