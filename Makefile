@@ -178,8 +178,7 @@ model:
 PICTURE_DEF ?= $(RESULTS)/6_final.def
 
 picture: $(PICTURE_DEF)
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(PICTURE_DEF) IMAGE=$(BUILD)/layout.png \
-	  openroad -no_init -exit flow/picture.tcl
+	python3 flow/picture.py --def $(PICTURE_DEF) --platform $(FLOW_HOME)/platforms/asap7 --image $(BUILD)/layout.png
 	convert $(BUILD)/layout.png -resize 640x -colors 64 doc/layout.png
 	@echo $(BUILD)/layout.png
 

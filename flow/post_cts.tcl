@@ -5,27 +5,90 @@
 # ----------------------------------------------------------------------------
 # SRAM clock taps
 # ----------------------------------------------------------------------------
-# Midpoint of the early and late rising arrival of core_clk at a pin (ps)
-proc core_clock_arrival {pin corner} {
-  with_output_to_variable text {
-    report_arrival -scene $corner -digits 3 $pin
-  }
-  if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    return [expr {($early + $late) / 2.0}]
-  }
-  return ""
+# Arrivals are taken as the clock report takes them, the latest rising
+# arrival at the slow corner without derates. The midpoint of early and late
+# arrival read 5 ps less lead. The constraints read below restore the
+# derates.
+unset_timing_derate
+
+proc arrival {pin} {
+  get_property $pin arrival_max_rise
 }
 
-proc mean_core_clock_arrival {pins corner} {
+proc mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
-    set sum [expr {$sum + [core_clock_arrival $pin $corner]}]
+    set sum [expr {$sum + [arrival $pin]}]
   }
   expr {$sum / [llength $pins]}
 }
 
+proc pin_of {iterm} {
+  get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc centre_of {iterms} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  list [expr {double($sum_x) / [llength $iterms] / $dbu}] [expr {double($sum_y) / [llength $iterms] / $dbu}]
+}
+
+proc nearest_sources {sources iterms} {
+  lassign [centre_of $iterms] x y
+  lsort -real -index 0 [lmap source $sources {
+    lassign $source net sx sy
+    list [expr {abs($sx - $x) + abs($sy - $y)}] {*}$source
+  }]
+}
+
+proc move_tap {name net x y} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set tap   [$block findInst $name]
+  set input [$tap findITerm A]
+  $input disconnect
+  $input connect $net
+  $tap setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $tap setPlacementStatus PLACED
+}
+
+proc add_stage {ends x y} {
+  get_full_name [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $ends -location [list $x $y] \
+                   -buffer_name sram_stage -net_name sram_stage_clk]
+}
+
+# How much earlier than the target the pins are
+proc pins_error {pins target} {
+  estimate_parasitics -placement
+  expr {$target - [mean_arrival $pins]}
+}
+
+# Sizes each cell in turn to bring the pins nearest the target, and returns
+# what is left
+proc trim_sizes {cells pins target} {
+  set block [ord::get_db_block]
+  foreach name $cells {
+    set inst [$block findInst $name]
+    set best ""
+    foreach size {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L} {
+      $inst swapMaster [[ord::get_db] findMaster $size]
+      set error [pins_error $pins $target]
+      if {$best eq "" || abs($error) < abs([lindex $best 1])} {
+        set best [list $size $error]
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+  }
+  lindex $best 1
+}
+
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 
 # Groups: the clip store shares one tap, every other SRAM has its own
 set tap_groups {}
@@ -60,18 +123,15 @@ while {[llength $queue]} {
 }
 
 set registers [all_registers -clock core_clk -rise_clock core_clk -edge_triggered -clock_pins]
-set register_mean [mean_core_clock_arrival $registers slow]
+set register_mean [mean_arrival $registers]
 set tap_target [expr {$register_mean - $::env(CTS_SRAM_LEAD)}]
 puts [format "Register mean arrival %.1f ps, SRAM tap target %.1f ps (slow)" $register_mean $tap_target]
 
 # A tap is a sibling of one sink of the ungated tree (a buffer, a unit
-# clock gate or a register): it shares the sink's net and stands next to
-# it, so the tree sees one more small input and nothing else. Most of the
-# registers lie behind the unit gates, so the gates themselves are the
-# ungated sinks next to most SRAMs. Of the sinks within 30 um of the SRAM
-# pins (60 um, or anywhere, where there are none), the one whose arrival
-# plus the tap's own delay comes nearest the target is taken. The tap's
-# delay is first guessed, then measured, and the choice made again.
+# clock gate or a register) and stands next to it. Each tap still makes
+# the sinks of its net about 0.7 ps later, so a net takes four taps at most.
+# Sinks later than 60 ps before the target are of no use, since tap and
+# leaf alone take that long.
 set sources {}
 foreach net $tree_nets {
   foreach iterm [$net getITerms] {
@@ -79,75 +139,23 @@ foreach net $tree_nets {
     if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
       continue
     }
-    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    lassign [$iterm getAvgXY] ok x y
-    lappend sources [list $net [core_clock_arrival $pin slow] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  }
-}
-
-proc best_source {sources target tap_delay x y} {
-  foreach shared {0 1} {
-    foreach reach {30 60 1000} {
-      set best ""
-      foreach source $sources {
-        lassign $source net arrival sx sy
-        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-        if {$arrival eq "" || $distance > $reach || (!$shared && [dict exists $::tap_nets $net])} {
-          continue
-        }
-        set cost [expr {abs($arrival + $tap_delay - $target) + 0.25 * $distance}]
-        if {$best eq "" || $cost < [lindex $best 0]} {
-          set best [list $cost $net $sx $sy]
-        }
-      }
-      if {$best ne ""} {
-        return [lrange $best 1 3]
-      }
+    if {[arrival [pin_of $iterm]] < $tap_target - 60.0} {
+      lassign [centre_of [list $iterm]] x y
+      lappend sources [list $net $x $y]
     }
   }
 }
 
-proc pin_of {iterm} {
-  get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-}
-
-proc centre_of {iterms} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] ok x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  list [expr {double($sum_x) / [llength $iterms] / $dbu}] [expr {double($sum_y) / [llength $iterms] / $dbu}]
-}
-
-proc move_tap {name net x y} {
-  set block [ord::get_db_block]
-  set dbu   [$block getDbUnitsPerMicron]
-  set inst  [$block findInst $name]
-  set input [$inst findITerm A]
-  set ::tap_nets [dict remove $::tap_nets [$input getNet]]
-  dict set ::tap_nets $net $name
-  $input disconnect
-  $input connect $net
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $inst setPlacementStatus PLACED
-}
-
-# Each SRAM gets a BUFx8 at its clock pins, since a 25 fF pin at the end
-# of a long wire is slow (a BUFx4 took 76 ps into one pin at the slow
-# corner). The tap, a BUFx4, drives these leaves alone, over a wire that
-# carries a few fF. A tree net takes one tap at most: six taps on one net
-# once made the registers behind it 20 ps late.
-set taps {}
+# Leaves and taps
+# Each SRAM gets a BUFx8 leaf at its clock pins, since a 25 fF pin at the
+# end of a long wire is slow (a BUFx4 took 76 ps into one pin at the slow
+# corner). The clip store's six leaves are spread over 100 um, so a BUFx12f
+# at their centre drives them.
+set groups    {}
 set tap_cells {}
-set ::tap_nets {}
 dict for {group iterms} $tap_groups {
   lassign [centre_of $iterms] x y
-  lassign [best_source $sources $tap_target 70.0 $x $y] net sx sy
-  dict set ::tap_nets $net $group
+  lassign [lindex [nearest_sources $sources $iterms] 0] distance net sx sy
   foreach iterm $iterms {
     $iterm connect $net
   }
@@ -159,76 +167,129 @@ dict for {group iterms} $tap_groups {
   dict for {macro macro_pins} $macro_iterms {
     set leaf [insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [lmap iterm $macro_pins {pin_of $iterm}] \
                 -location [centre_of $macro_pins] -buffer_name sram_leaf -net_name sram_leaf_clk]
-    lappend leaves [get_pins [get_full_name $leaf]/A]
-    lappend tap_cells [get_full_name $leaf]
+    lappend leaves [get_full_name $leaf]
   }
-  set tap [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $leaves -location [list $sx $sy] \
-             -buffer_name sram_tap -net_name sram_clk]
-  dict set taps $group [list [get_full_name $tap] [lmap iterm $iterms {pin_of $iterm}] $x $y]
-  lappend tap_cells [get_full_name $tap]
-}
-detailed_placement
-estimate_parasitics -placement
+  set ends [lmap leaf $leaves {get_pins $leaf/A}]
+  lappend tap_cells {*}$leaves
 
-# Measured tap delay, then the choice again. Each net is tried once per tap,
-# and the tap ends on the net that came nearest the target.
-set tried {}
-foreach round {1 2 3 4 5 6} {
-  set moved 0
-  dict for {group tap} $taps {
-    lassign $tap name pins x y
-    set input [[$block findInst $name] findITerm A]
-    set arrival [mean_core_clock_arrival $pins slow]
-    set error [expr {abs($arrival - $tap_target)}]
-    dict set tried $group [$input getNet] [list $error [[$block findInst $name] getLocation]]
-    if {$error < 5.0} {
+  if {[llength $leaves] > 1} {
+    set driver [get_full_name [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $ends \
+                  -location [list $x $y] -buffer_name sram_driver -net_name sram_driver_clk]]
+    set ends [get_pins $driver/A]
+    lappend tap_cells $driver
+  }
+  set tap [get_full_name [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $ends \
+             -location [list $sx $sy] -buffer_name sram_tap -net_name sram_clk]]
+  lappend tap_cells $tap
+  dict set groups $group [list [lmap iterm $iterms {pin_of $iterm}] $ends $tap {} $x $y]
+}
+
+# Source nets
+# The sinks near an SRAM arrive 30 to 50 ps apart, and few early ones lie
+# near the north and east edges, so each group measures its pins with the
+# tap on each of the six nearest nets with room and takes the one that
+# leaves least to make up. A micron of tap wire counts as 0.1 ps, because
+# long wires move most when routed, and a 20 ps stage as 5 ps, so that
+# early nets are left to the groups that need them. The groups latest on
+# their nearest net choose first.
+estimate_parasitics -placement
+set order {}
+dict for {group chain} $groups {
+  lappend order [list [expr {$tap_target - [mean_arrival [lindex $chain 0]]}] $group]
+}
+set tap_nets {}
+foreach entry [lsort -real -index 0 $order] {
+  set group [lindex $entry 1]
+  lassign [dict get $groups $group] pins ends tap stages x y
+  set candidates {}
+  foreach source [nearest_sources $sources [dict get $tap_groups $group]] {
+    set net [lindex $source 1]
+    if {[dict exists $tap_nets [$net getName]] && [llength [dict get $tap_nets [$net getName]]] >= 4} {
       continue
     }
-    set tap_delay [expr {$arrival - [core_clock_arrival [get_pins $name/A] slow]}]
-    set untried {}
-    foreach source $sources {
-      if {![dict exists $tried $group [lindex $source 0]]} {
-        lappend untried $source
-      }
+    if {[lsearch -exact -index 1 $candidates $net] < 0} {
+      lappend candidates $source
     }
-    move_tap $name {*}[best_source $untried $tap_target $tap_delay $x $y]
-    incr moved
-  }
-  detailed_placement
-  estimate_parasitics -placement
-  puts "SRAM taps moved in round $round: $moved"
-  if {!$moved} {
-    break
-  }
-}
-dict for {group tap} $taps {
-  lassign $tap name pins
-  set input [[$block findInst $name] findITerm A]
-  dict set tried $group [$input getNet] [list [expr {abs([mean_core_clock_arrival $pins slow] - $tap_target)}] {}]
-  set best_error ""
-  dict for {net entry} [dict get $tried $group] {
-    lassign $entry error location
-    if {$best_error eq "" || $error < $best_error} {
-      lassign [list $error $net $location] best_error best_net best_location
+    if {[llength $candidates] == 6} {
+      break
     }
   }
-  if {$best_net ne [$input getNet]} {
-    lassign $best_location bx by
-    move_tap $name $best_net [expr {double($bx) / $dbu}] [expr {double($by) / $dbu}]
+  if {![llength $candidates]} {
+    utl::error FLW 921 "No ungated clock net has room for the tap of $group"
   }
+
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate distance net sx sy
+    move_tap $tap $net $sx $sy
+    set error  [pins_error $pins $tap_target]
+    set stages [expr {max(0, round($error / 20.0))}]
+    set cost   [expr {abs($error - 20.0 * $stages) + 5.0 * $stages + 0.1 * $distance}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $candidate]
+    }
+  }
+  lassign [lindex $best 1] distance net sx sy
+  move_tap $tap $net $sx $sy
+  dict lappend tap_nets [$net getName] $group
+  dict set groups $group [list $pins $ends $tap {} $x $y [$net getName] $distance]
 }
 detailed_placement
+
+# Stages and sizes
+# Taps on one net move each other and the registers, so the rest is made
+# up on the legal placement against the mean as the taps leave it. A BUFx4
+# stage ahead of the leaves is added, or taken out, only where that brings
+# the pins nearer the target once tap and stages are sized again.
+foreach pass {1 2} {
+  estimate_parasitics -placement
+  set tap_target [expr {[mean_arrival $registers] - $::env(CTS_SRAM_LEAD)}]
+  dict for {group chain} $groups {
+    lassign $chain pins ends tap stages x y
+    set error [trim_sizes [list $tap {*}$stages] $pins $tap_target]
+    while {$error > 0.0} {
+      set stage [add_stage $ends $x $y]
+      set stage_error [trim_sizes [list $tap {*}$stages $stage] $pins $tap_target]
+      if {abs($stage_error) >= abs($error)} {
+        remove_buffers [get_cells $stage]
+        set error [trim_sizes [list $tap {*}$stages] $pins $tap_target]
+        break
+      }
+      lappend stages $stage
+      set error $stage_error
+    }
+    while {[llength $stages] && $error < 0.0} {
+      remove_buffers [get_cells [lindex $stages end]]
+      set fewer_error [trim_sizes [list $tap {*}[lrange $stages 0 end-1]] $pins $tap_target]
+      if {abs($fewer_error) >= abs($error)} {
+        set stages [lreplace $stages end end [add_stage $ends $x $y]]
+        set error [trim_sizes [list $tap {*}$stages] $pins $tap_target]
+        break
+      }
+      set stages [lrange $stages 0 end-1]
+      set error $fewer_error
+    }
+    dict set groups $group [lreplace $chain 3 3 $stages]
+  }
+  detailed_placement
+}
 estimate_parasitics -placement
 
 # Repair must neither size nor remove the taps
+dict for {group chain} $groups {
+  lappend tap_cells {*}[lindex $chain 3]
+}
 foreach name $tap_cells {
   set_dont_touch [get_cells $name]
   set_dont_touch [get_nets -of_objects [get_pins $name/Y]]
 }
-dict for {group tap} $taps {
-  lassign $tap name pins
-  puts [format "SRAM tap %-40s %6.1f ps from the register mean (slow)" $group \
-          [expr {[mean_core_clock_arrival $pins slow] - $register_mean}]]
+
+set register_mean [mean_arrival $registers]
+dict for {group chain} $groups {
+  lassign $chain pins ends tap stages x y net distance
+  puts [format "SRAM tap %-40s %6.1f ps from the register mean (slow), %s on %s %.0f um away, %d stages" \
+          $group [expr {[mean_arrival $pins] - $register_mean}] \
+          [[[$block findInst $tap] getMaster] getName] $net $distance [llength $stages]]
 }
 
 # ----------------------------------------------------------------------------
