@@ -38,9 +38,13 @@ fakeram7_64x256     6     33.25 x 46.80    9,336.6
 
 A 3:2 die whose height is a whole number of rows and whose width is a
 whole number of sites steps in units of 0.54 um by 0.81 um. The die is the
-smallest such step whose core reaches the needed area. The floorplan check
-recomputes this from the latest synthesis and fails, with the die it
-needs, when the starting utilization leaves 63% by more than 1.5 points.
+smallest such step whose core reaches the needed area.
+
+The clip engine's change after freeze (Ganzhou-CSU specification, section
+11) brought the synthesized standard cells to 147,296 and 22,180 um2, 67.7%
+of the core at the start of placement, in the same outline. The floorplan
+check holds the die to the frozen outline and the starting utilization to
+at most 70%, which leaves timing repair and the clock tree room.
 
 2 Keep-out
 ==========
@@ -122,7 +126,10 @@ VDD and VSS bumps alternate in a checkerboard on a 50 um pitch from (25, 25)
 um, with VDD at the first site. M8 and M9 carry no signals, so both are
 filled with 2 um straps, the layers' widest, which alternate VDD and VSS in
 pairs every 6.25 um (an eighth of the bump pitch). Every bump row and
-column centre lies in the 1.12 um gap of a pair. M9 holds the block's
+column centre lies in the 1.12 um gap of a pair, with VDD below and left
+of it, so that the straps of the two nets lie alike about their bumps. The
+mesh holds only the pairs that fit wholly inside the core, 47 on M9 and 31
+on M8, and each net has as many straps as the other. M9 holds the block's
 supply pins. The layers are listed below.
 
 ====== ========== ============ =========== =========================
@@ -140,25 +147,29 @@ The deck allows M7 no wider than 0.64 um, and only in odd multiples of
 32 nm, so M7 has 0.544 um straps at half the M6 pitch. The bump size is not
 specified. The drop analysis takes each bump as a 16 um square pad with vias
 to every M9 strap of its own net that lies wholly under it, which gives two
-or three straps a bump, fed at five points each along 14 um
+straps a bump for either net, fed at five points each along 14 um
 (``flow/bump_sources.py`` writes these points into the sign-off
 configuration from the routed DEF). The grid was widened twice, after the
 early drop estimate and after the first sign-off drop analysis (see runs/).
 
-The drop depends on that footprint. The sign-off analysis of the final
-layout at full load gives the figures below, with the stated pad and with
-one feed point a bump on the strap nearest its centre.
+The drop depends on that footprint. With a single via, a bump lands on the
+crossing of its own M8 and M9 straps nearest its centre, 1.56 um off it on
+both axes, where the M8 to M9 via array lies. A point on M9 away from such a
+crossing would send the whole bump current along M9 to the next one. The
+sign-off analysis of the final layout at full load gives the figures below,
+with the stated pad and with one feed point a bump.
 
 =============================== ========== ========== ===========
 Feed points                     VDD        VSS        Limit
 =============================== ========== ========== ===========
-16 um pad, every strap under it 1.35%      1.35%      2.4%
-one point a bump                4.24%      2.40%      2.4%
+16 um pad, every strap under it 1.35%      1.53%      2.4%
+one point a bump, on a crossing 2.20%      2.43%      2.4%
 =============================== ========== ========== ===========
 
-A bump that feeds the grid at one point would break the limit on VDD, so
-the integration must give each bump vias to the straps under its whole
-pad.
+Both nets drop most in the clip store, whose macros lie next to bumps of
+the other net. A bump that fed the grid at one point would still break the
+limit on VSS, so the integration must give each bump vias to the straps
+under its whole pad.
 
 The SRAM supply pins are M4 bars across each macro and are reached from the
 core's M5 straps. The vias from M6 to M7 use a cut pitch of 0.078 um and
@@ -215,24 +226,40 @@ macro tree of their own. Their clock pins are disconnected before the tree
 is built and joined afterwards to the ungated part of the ``core_clk``
 tree, 40 ps ahead of the register mean at the slow corner
 (``CTS_SRAM_LEAD``). This eases their input hold and gives the read paths
-more time. The parts of an SRAM tap are listed below.
+more time. The lead is measured as the clock report measures it, by the
+latest rising arrival without derates. The parts of an SRAM clock path
+are listed below.
 
-=========== ============ ===================================================
-Part        Cell         Place
-=========== ============ ===================================================
-Tap         BUFx4        beside a sink of the ungated tree (a buffer, a unit
-                         clock gate or a register), on that sink's net
-Leaf        BUFx8        at the SRAM's clock pins, one for each SRAM
-=========== ============ ===================================================
+=========== ================ ===============================================
+Part        Cell             Place
+=========== ================ ===============================================
+Tap         BUFx2 to BUFx6f  beside a sink of the ungated tree (a buffer, a
+                             unit clock gate or a register), on that sink's
+                             net
+Stage       BUFx2 to BUFx6f  at the SRAM's clock pins, none to three, ahead
+                             of the leaf
+Driver      BUFx12f          at the centre of the clip store, which it
+                             drives alone
+Leaf        BUFx8            at the SRAM's clock pins, one for each SRAM
+=========== ================ ===============================================
 
-Most registers lie behind the unit gates, so the ungated tree is small and
-its sinks near the SRAMs are mostly the gates themselves. The sink is
-chosen within 30 um of the SRAM where possible, for the arrival that puts
-the pins nearest the target, and the choice is made again with the
-measured delay of the tap. A tree net carries one tap at most, because
-the added load delays every register behind it. The six clip-store macros
-share one tap, so the clip loop sees their clocks within a few ps of each
-other. Repair leaves the taps and leaves untouched.
+Most registers lie behind the unit gates, so the ungated tree is small.
+Its sinks near an SRAM arrive 30 to 50 ps apart, and few early ones lie
+near the north and east edges, so the choice of sink alone sets the lead
+only to within about 40 ps. Each SRAM is therefore measured with its tap on
+each of the six nearest tree nets that have room, and takes the net that
+leaves the least to make up, where a micron of tap wire counts as 0.1 ps
+and a stage as 5 ps. The SRAMs that are latest on their nearest net choose
+first. Once all taps stand legally, stages are added or taken out and tap
+and stages are sized until the pins lie within a few ps of the target on
+the estimate. A tree net carries four taps at most, because each one
+delays the sinks of its net by about 0.7 ps. The six clip-store macros
+share one tap and one driver, so the clip loop sees their clocks within a
+few ps of each other. Repair leaves every part untouched.
+
+Routing moves the leads by up to 10 ps from the estimate, most on the long
+tap wires to the north and east edges. The leads of the routed layout are
+given by the clock report.
 
 The tree of ``apb_clk`` serves its 295 registers from 14 buffers on two
 levels. The figures of the tree after repair, from placement estimates,

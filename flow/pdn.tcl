@@ -27,24 +27,36 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.240 -pitch 2.70 -off
 
 # The mesh follows the bumps. M8 and M9 carry no signals, so both are filled
 # with 2 um straps (the layers' widest) that alternate VDD and VSS, a pair
-# every eighth of the bump pitch. A bump row or column centre lies in the gap
-# of a pair, so a bump of either net covers two or three straps of its own
-# net. With one pair every quarter pitch the sign-off drop on VSS was 3.1%
-# against 2.4% (runs/signoff_layout_final3.rst).
+# every eighth of the bump pitch. Every bump row and column centre lies in
+# the gap of a pair, so a bump of either net covers two straps of its own
+# net, and the nearest crossing of its own net lies 1.56 um off its centre
+# on both axes. With one pair every quarter pitch the sign-off drop on VSS
+# was 3.1% against 2.4% (runs/signoff_layout_final3.rst).
 set core        [[ord::get_db_block] getCoreArea]
 set core_left   [ord::dbu_to_microns [$core xMin]]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
 set mesh_width  2.0
 set mesh_gap    1.12
 set mesh_pitch  [expr {$::env(BUMP_PITCH) / 8.0}]
-# first VDD strap below or left of the first bump line, inside the core
-set mesh_first  [expr {$::env(BUMP_OFFSET) - $mesh_gap / 2 - $mesh_width}]
-while {$mesh_first - $mesh_pitch > $core_left} { set mesh_first [expr {$mesh_first - $mesh_pitch}] }
+
+# The stripe offset places a strap's centre line, not its edge, so the
+# first VDD centre sits half a gap and half a strap below the bump line
+set mesh_first  [expr {$::env(BUMP_OFFSET) - $mesh_gap / 2 - $mesh_width / 2}]
+while {$mesh_first - $mesh_pitch - $mesh_width / 2 >= $core_left} {
+  set mesh_first [expr {$mesh_first - $mesh_pitch}]
+}
+
+# Only whole pairs that fit inside the core, so that no strap hangs over
+# its edge and both nets get as many straps on each layer
+set core_top    [ord::dbu_to_microns [$core yMax]]
+set core_right  [ord::dbu_to_microns [$core xMax]]
+set mesh_rows    [expr {int(($core_top - $mesh_first - $mesh_gap - 1.5 * $mesh_width) / $mesh_pitch) + 1}]
+set mesh_columns [expr {int(($core_right - $mesh_first - $mesh_gap - 1.5 * $mesh_width) / $mesh_pitch) + 1}]
 
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_gap -pitch $mesh_pitch \
-  -offset [expr {$mesh_first - $core_bottom}]
+  -offset [expr {$mesh_first - $core_bottom}] -number_of_straps $mesh_rows
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_gap -pitch $mesh_pitch \
-  -offset [expr {$mesh_first - $core_left}]
+  -offset [expr {$mesh_first - $core_left}] -number_of_straps $mesh_columns
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
