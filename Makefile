@@ -323,16 +323,27 @@ bump-sources: $(RESULTS)/6_final.gds
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# The whole sign-off run, then the project's own checks on the final layout.
-# Two jobs keep the run inside the machine's memory at this size.
-SIGNOFF_JOBS ?= 2
+# The whole sign-off run and the project's own checks on the final layout.
+# They share no output, so they run side by side, the own checks logged to
+# build/checks/own_checks.log. Three jobs of the run and the checks' power
+# runs of two fit the machine's memory at this size.
+SIGNOFF_JOBS ?= 3
 OWN_CHECKS    = check-x check-idle-sram check-slvt check-scan check-clock-slew clock-report power-ratios check-fixtures
 
+.PHONY: signoff-run own-checks
+
 signoff: $(RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory -j 2 -k signoff-run own-checks
+
+signoff-run:
+	$(SIGNOFF) -j $(SIGNOFF_JOBS) --out build/signoff/csu
+
+own-checks:
+	@mkdir -p $(CHECKS)
 	@status=0; \
-	$(SIGNOFF) -j $(SIGNOFF_JOBS) --out build/signoff/csu || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  echo "=== $$check"; \
 	  $(MAKE) --no-print-directory $$check CHECK_DEF=$(RESULTS)/6_final.def || { status=1; echo "=== $$check failed"; }; \
-	done; \
+	done > $(CHECKS)/own_checks.log 2>&1; \
+	grep '^===' $(CHECKS)/own_checks.log; \
 	exit $$status
