@@ -149,12 +149,14 @@ equivalence: $(RESULTS)/6_final.gds $(BUILD)/synth/csu.v
 unit:
 	UNIT_SIM='$(UNIT_SIM)' python3 tests/unit/run.py --out build/unit
 
-# Mutants, coverage and the goals run with the bench since RTL freeze
-function:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants,goals -j $(NUM_CORES) --out build/signoff/function
+# Mutants, coverage and the goals run with the bench since RTL freeze. The
+# die-area goal takes its figure from the placement check of the routed
+# layout.
+function: $(RESULTS)/6_final.gds
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants,placement,goals -j $(NUM_CORES) --out build/signoff/function
 
 # Every step runs, so that one report shows all that failed
-CI_STEPS = unit function check-fixtures place early floorplan-check floorplan-check-fixture route-check route-check-fixture equivalence
+CI_STEPS = unit check-fixtures place early floorplan-check floorplan-check-fixture route-check route-check-fixture function equivalence
 
 ci:
 	@passed=0; failed=0; \
