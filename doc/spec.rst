@@ -434,7 +434,7 @@ is fixed at 301.32 x 200.88 um, a 3:2 rectangle at 62.8% starting
 utilization. A later RTL change needs a reason from a report, a review or
 a failing test, and is recorded in runs/.
 
-One change has been made since the freeze, given in the table below.
+Three changes have been made since the freeze, given in the table below.
 
 ======== ============================================ =============================================
 Commit   Change                                       Reason
@@ -444,4 +444,16 @@ cc6b963  Clip engine output buffer: each entry is a   The sign-off rtl check rea
          not an element of one array. The logic is    memory with incompatible write clocks and
          unchanged.                                   stopped (run record of the sign-off layout,
                                                       logic, decks and gate groups).
+b79bbcc  Clip engine rework: an entry unit forms the  The clip unit test's stress stream took 3.20
+         plane distances of input vertices, jobs      cycles a clipped vertex against the two of
+         carry both end points' values so that the    section 5.5. Counters showed the store's read
+         datapath never reads the store, the next     port 82% and the datapath's slots 90% busy
+         pass is chosen in the closing step, a        (record of the clip engine rate in runs/).
+         24-entry output buffer and a polygon list    After the change: 1.87.
+         that frees a context after its final pass.
+1b2d83e  Output queue: the output stage's two clock   After the clip engine rework the path from
+         gates take their enables from registers      ras_ready to both gates' enables missed by
+         alone, the skid also loads when the output   47.8 ps at SS on the routed layout (record of
+         register leaves, and the output register     route-final5 in runs/).
+         holds through a select.
 ======== ============================================ =============================================

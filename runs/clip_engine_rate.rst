@@ -79,4 +79,16 @@ vertices, and all contexts were taken in 52% of the cycles.
 The change costs 14,814 cells (132,482 to 147,296 synthesized), most of
 them the queue's end-point values (10 entries of 384 bits), the eight
 added buffer entries and the entry unit's multiplier and three adders.
-Its layout is recorded in runs.csv (rows clip-rate-layout).
+Its layouts are recorded in the record of route-final5, which met
+timing at +7.6 ps SS setup after the output queue's clock-gate enables
+were taken off ras_ready.
+
+The top-level testbench's clipall run, with the same mix and 30 more
+triangles beyond the far plane, prints 1.88 cycles a vertex from the
+acceptances in the middle of the run, where the one setup pipe needs 1.54
+(commit 6428a06). A scratch run of the same testbench on a harder mix, in
+which 168 of 311 triangles lie outside all six planes and the final
+polygons have three to nine vertices in equal numbers, gave 4.33 cycles a
+vertex from first acceptance to last packet (7.36 before the rework).
+Such polygons take up to seven passes each, and the figure is not a
+target of the specification.

@@ -27,3 +27,11 @@ power-final4,9377d2b,route,,,,,,58378,power on route-final4 over each run's wind
 ir-onepoint,9377d2b,route,,,,,,58378,drop with one feed point a bump on the nearest strap: VDD 4.24% VSS 2.40% at 230.7 mW (limit 2.4%); the 16 um pad gives 1.34%
 drc-seeds,a437b3a,route,,,,,0,58378,two further DRC draws (--seed 2 and 3) of 131 of 651 windows each on route-final4: 0 judged violations
 signoff-final5,a437b3a,route,11.6,0,13.3,0,0,58378,whole sign-off run at the windowed power: SIGNOFF PASS (28 passed); 230.7 mW; drop 1.35%; figures recorded in runs/signoff.csv
+clip-rate,b79bbcc,rtl,,,,,,,clip unit test stress stream: 1.87 cycles per clipped vertex (was 3.20); whole block 147296 synthesized cells
+clip-rate-layout,uncommitted,route,17.4,,14.0,0,0,58378,first layout of the rework with the old SRAM taps; 12 SRAM clock pins outside 40 +- 20 ps; 77.7% routed
+clip-rate-taps,uncommitted,route,-47.8,,8.4,0,0,58378,new SRAM taps and review fixes; ras_ready to the output queue's clock-gate enables misses; repair stalls
+oq-gates,1b2d83e,route,5.6,,12.7,0,0,58378,output queue gate enables from registers alone; every SRAM clock pin within 40 +- 20 ps
+route-final5,c2815d8,route,7.6,,13.5,0,0,58378,supply grid centred on the bumps; 145856 synthesized cells; 78.9% routed; SLVT 27.2%
+grid-centred,uncommitted,route,,,,,,58378,grid change on the frozen RTL; sign-off IR at 230.7 mW: pad VDD 1.35% VSS 1.53%; one point on the own M8/M9 crossing VDD 2.20% VSS 2.43% (was 4.24% and 2.40%)
+signoff-final6,c2815d8,route,17.7,0,13.1,0,0,58378,whole sign-off run with --record on route-final5: SIGNOFF PASS (28 passed); 239.8 mW; drop 1.48%; figures in runs/signoff.csv
+power-final6,c2815d8,route,,,,,,58378,power ratios on route-final5: partial 42.1% and idle 3.7% of 80.0 mW standard-cell full load

@@ -1,30 +1,31 @@
 name,figure,value
 csu,bench_clip_cycles_per_vertex,15
+csu,bench_clip_cycles_per_vertex_stress,1.8799
 csu,bench_cycles,6532
 csu,bench_fullload_tri_per_kcycle,310
 csu,bench_idle_cycles,4000
-csu,bench_idle_end_ns,3444.98
-csu,bench_idle_start_ns,112.976
+csu,bench_idle_end_ns,3424.98
+csu,bench_idle_start_ns,92.984
 csu,bench_partial_arrival_per_kcycle,111.1
-csu,bench_partial_end_ns,4765.18
-csu,bench_partial_start_ns,296.132
+csu,bench_partial_end_ns,4745.19
+csu,bench_partial_start_ns,276.14
 csu,bench_partial_tri_per_kcycle,112.008
 csu,bench_pipes,1
 csu,bench_unclipped_latency_cycles,48
 csu,bench_unclipped_tri_per_kcycle,333.333
-csu,bench_workload_end_ns,5736.45
-csu,bench_workload_start_ns,296.132
-csu,cell_area_um2,23556.8
+csu,bench_workload_end_ns,5716.46
+csu,bench_workload_start_ns,276.14
+csu,cell_area_um2,28711.7
 csu,core_area_um2,58378.3
 csu,die_area_um2,60529.2
 csu,excepted_endpoints,1016
 csu,exceptions,16
-csu,hold_slack_ns,0.013271
+csu,hold_slack_ns,0.013065
 csu,max_delays_ns,1.23333
 csu,period_ns,0.83333
-csu,power_mw,230.678
-csu,setup_slack_ns,0.011623
-csu,synth_cells,132460
-csu,timed_endpoints,112552
+csu,power_mw,239.81
+csu,setup_slack_ns,0.017732
+csu,synth_cells,145834
+csu,timed_endpoints,138346
 csu,unclipped_tri_per_kcycle_at_three_pipes,1000
-csu,wire_length_um,1.11106e+06
+csu,wire_length_um,1.25608e+06
