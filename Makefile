@@ -205,7 +205,7 @@ MODE_SDC   = func=constraints/csu_func.sdc shift=constraints/csu_shift.sdc
 FIXTURES   = tests/fixtures/checks
 EXPECT     = tests/checks/expect.sh
 
-.PHONY: check-x check-idle-sram check-slvt check-scan check-clock-slew check-fixtures power-ratios
+.PHONY: check-x check-idle-sram check-slvt check-scan check-bist-netlist check-clock-slew check-fixtures power-ratios
 
 check-x:
 	status=0; tools/checks/x_check.sh rtl $(CHECKS)/x_rtl $(RTL_FILES) || status=1; \
@@ -222,6 +222,21 @@ check-slvt:
 
 check-scan:
 	tests/checks/scan_check.sh $(CHECKS)/scan $(CHECK_DEF)
+
+# Memory BIST on a netlist: a clean run, and a run with a fault planted in one
+# macro of each of the four types (packet cache, clip store, descriptor
+# store, packet queue), each of which must stand in the fail register. The
+# last run, whose fault names a macro that the block lacks, must fail.
+BIST_FAULTS := g_pcache[1].g_half[0],g_clipstore[2],g_desc[1],g_pktq[1].g_part[2]
+
+check-bist-netlist:
+	status=0; tools/checks/bench_netlist.sh $(CHECKS)/bist_netlist $(X_NETLIST) +test=bist || status=1; \
+	tools/checks/bench_netlist.sh $(CHECKS)/bist_fault_netlist $(X_NETLIST) +test=bist '+sram_fault=$(BIST_FAULTS)' \
+	  || status=1; \
+	$(EXPECT) 1 $(CHECKS)/fixtures/bist_netlist.log -p '^ERROR .* no macro instance named g_desc\[2\]' \
+	  -p 'FAIL (1 lines report faults)' -- \
+	  tools/checks/bench_netlist.sh $(CHECKS)/fixtures/bist_netlist $(X_NETLIST) +test=bist '+sram_fault=g_desc[2]' \
+	  || status=1; exit $$status
 
 check-clock-slew:
 	tests/checks/clock_slew.sh $(CHECKS)/clock_slew $(CHECK_DEF) $(MODE_SDC)
@@ -260,6 +275,10 @@ check-fixtures:
 	  env IDLE_SRAM_PLUSARGS=+bist_limit=1000 tools/checks/idle_sram.sh rtl $(CHECKS)/fixtures/idle_bist_limit $(RTL_FILES)
 	$(EXPECT) 1 $(CHECKS)/fixtures/slvt.log -p 'SLVT is 40.0%' -- \
 	  python3 tests/checks/vt_share.py $(FIXTURES)/slvt_share_40.v --design design.json
+	$(EXPECT) 1 $(CHECKS)/fixtures/handoff_corners.log -p "^FAIL csu_ff.lib: clock-to-output below csu_tt.lib's .*(not below: \['ras_valid'\]" -- \
+	  python3 tests/checks/handoff_check.py --handoff $(FIXTURES)/handoff_corners --modes func --corners ss tt ff --only corners
+	$(EXPECT) 1 $(CHECKS)/fixtures/handoff_sdc.log -p '^FAIL csu_func.sdc sources nothing' -- \
+	  python3 tests/checks/handoff_check.py --handoff $(FIXTURES)/handoff_sdc --modes func --corners ss --only sdc
 	$(EXPECT) 1 $(CHECKS)/fixtures/scan.log -p 'chain 9: after 1 flops' -p '^  9 .* none  FAIL' -- \
 	  tests/checks/scan_check.sh $(CHECKS)/fixtures/scan $(FIXTURES)/scan_broken_chain.v
 	$(EXPECT) 1 $(CHECKS)/fixtures/slew.log -p '^CLOCK SLEW FAIL: 36 slews' -- tests/checks/clock_slew.sh \
@@ -322,30 +341,159 @@ clock-report: $(RESULTS)/6_final.gds
 bump-sources: $(RESULTS)/6_final.gds
 	python3 flow/bump_sources.py $(RESULTS)/6_final.def --config signoff/csu.toml
 
+# Drop at full load with one feed point a bump, on the crossing of its own M8
+# and M9 straps nearest its centre: the figure for a bump connection that
+# lacks the 16 um pad. The run uses a copy of the project whose sign-off
+# configuration has the one-point feed list; everything else is linked.
+ONE_POINT := build/one_point
+
+ir-one-point: $(RESULTS)/6_final.gds
+	rm -rf $(ONE_POINT) && mkdir -p $(ONE_POINT)/signoff
+	for entry in $(filter-out build signoff,$(wildcard *)); do ln -s $(CURDIR)/$$entry $(ONE_POINT)/$$entry; done
+	ln -s $(realpath build) $(ONE_POINT)/build
+	cp -r signoff/. $(ONE_POINT)/signoff/
+	python3 flow/bump_sources.py $(RESULTS)/6_final.def --config $(ONE_POINT)/signoff/csu.toml --one-point
+	cd $(ONE_POINT) && $(SIGNOFF) --only power,ir -j 2 --out build/signoff/ir_one_point
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# The whole sign-off run and the project's own checks on the final layout.
-# They share no output, so they run side by side, the own checks logged to
-# build/checks/own_checks.log. Three jobs of the run and the checks' power
-# runs of two fit the machine's memory at this size.
+# The whole sign-off run and then the project's own checks on the final
+# layout. Side by side, with the hand-off views also building, the machine's
+# 47 GB ran out and the run's own process (11.6 GB) was killed, so they run
+# one after the other; -k runs the own checks even where the run fails. The own checks are logged
+# to build/checks/own_checks.log. SIGNOFF_FLAGS=--release applies the
+# release bars.
 SIGNOFF_JOBS ?= 3
-OWN_CHECKS    = check-x check-idle-sram check-slvt check-scan check-clock-slew clock-report power-ratios check-fixtures
+OWN_CHECKS    = check-x check-idle-sram check-slvt check-scan check-bist-netlist check-clock-slew clock-report \
+                power-ratios check-fixtures
+SIGNOFF_FLAGS ?=
 
-.PHONY: signoff-run own-checks
+.PHONY: signoff-run own-checks ir-one-point
 
 signoff: $(RESULTS)/6_final.gds
-	$(MAKE) --no-print-directory -j 2 -k signoff-run own-checks
+	$(MAKE) --no-print-directory -k signoff-run own-checks
 
 signoff-run:
-	$(SIGNOFF) -j $(SIGNOFF_JOBS) --out build/signoff/csu
+	$(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/csu
 
 own-checks:
 	@mkdir -p $(CHECKS)
 	@status=0; \
 	for check in $(OWN_CHECKS); do \
 	  echo "=== $$check"; \
-	  $(MAKE) --no-print-directory $$check CHECK_DEF=$(RESULTS)/6_final.def || { status=1; echo "=== $$check failed"; }; \
+	  $(MAKE) --no-print-directory $$check CHECK_DEF=$(RESULTS)/6_final.def X_NETLIST=$(RESULTS)/6_final.v \
+	    || { status=1; echo "=== $$check failed"; }; \
 	done > $(CHECKS)/own_checks.log 2>&1; \
 	grep '^===' $(CHECKS)/own_checks.log; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Every view comes from the routed layout as it stands, so the hand-off never
+# starts the flow: 6_final.odb is its only input that make knows of.
+HANDOFF         := build/handoff
+HANDOFF_CHECKS  := $(HANDOFF)/checks
+HANDOFF_DB      := $(RESULTS)/6_final.odb
+HANDOFF_MODES   := func shift
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_JOBS    ?= 4
+
+HANDOFF_VIEWS = $(addprefix $(HANDOFF)/,csu.gds csu.odb csu.spef csu.def csu.v csu_pg.v csu.lef \
+                  $(foreach mode,$(HANDOFF_MODES),csu_$(mode).sdc) \
+                  $(foreach corner,$(HANDOFF_CORNERS),csu_$(corner).lib))
+HANDOFF_MODELS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/csu_$(corner).lib)
+
+PLATFORM_DIR   = $(FLOW_HOME)/platforms/asap7
+HANDOFF_LEFS   = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                 $(foreach cell,fakeram_256x64 fakeregfile_128x64 fakeram7_128x64 fakeram7_64x256, \
+                   $(PLATFORM_DIR)/lef/$(cell).lef)
+HANDOFF_LIBS   = SS_LIB_FILES="$(call corner_libs,SS)" TT_LIB_FILES="$(call corner_libs,TT)" \
+                 FF_LIB_FILES="$(call corner_libs,FF)" CORNERS="$(HANDOFF_CORNERS)" PLATFORM_DIR=$(PLATFORM_DIR)
+
+.PHONY: handoff handoff-views handoff-check
+
+handoff:
+	@test -f $(HANDOFF_DB) || { echo "handoff: no routed layout $(HANDOFF_DB)"; exit 1; }
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-views
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-check
+
+handoff-views: $(HANDOFF_VIEWS)
+
+# The kit's extraction rules hold one model, so the flow's one SPEF serves
+# every corner
+$(HANDOFF)/csu.gds $(HANDOFF)/csu.odb $(HANDOFF)/csu.spef &: $(HANDOFF_DB)
+	@mkdir -p $(HANDOFF)/logs
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/csu.gds
+	cp $(RESULTS)/6_final.odb $(HANDOFF)/csu.odb
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/csu.spef
+
+$(HANDOFF)/csu.def $(HANDOFF)/csu.v $(HANDOFF)/csu_pg.v $(HANDOFF)/csu.lef &: $(HANDOFF)/csu.odb flow/handoff.tcl
+	@echo "handoff: DEF, netlists and abstract ($(HANDOFF)/logs/views.log)"
+	@$(call run_layout_script,flow/handoff.tcl,DESIGN_DB=$(HANDOFF)/csu.odb HANDOFF_DIR=$(HANDOFF) \
+	  LIB_FILES="$(SLOW_LIBS)") > $(HANDOFF)/logs/views.log 2>&1 || (tail -20 $(HANDOFF)/logs/views.log; exit 1)
+
+$(HANDOFF)/csu_%.sdc: constraints/csu_%.sdc $(HANDOFF)/csu.spef flow/handoff_sdc.tcl
+	@mkdir -p $(HANDOFF_CHECKS)
+	@echo "handoff: $* constraints ($(HANDOFF)/logs/sdc_$*.log)"
+	@$(call run_layout_script,flow/handoff_sdc.tcl,DESIGN_DB=$(HANDOFF)/csu.odb DESIGN_SPEF=$(HANDOFF)/csu.spef \
+	  MODE_SDC=$< SDC_OUT=$@ REPORT=$(HANDOFF_CHECKS)/timing_$*_flow.txt $(HANDOFF_LIBS)) \
+	  > $(HANDOFF)/logs/sdc_$*.log 2>&1 || (tail -20 $(HANDOFF)/logs/sdc_$*.log; exit 1)
+
+# Each corner's model in a session of its own
+$(HANDOFF)/csu_%.lib: $(HANDOFF)/csu_func.sdc $(HANDOFF)/csu.spef flow/handoff_model.tcl
+	@echo "handoff: $* timing model ($(HANDOFF)/logs/model_$*.log)"
+	@$(call run_layout_script,flow/handoff_model.tcl,DESIGN_DB=$(HANDOFF)/csu.odb DESIGN_SPEF=$(HANDOFF)/csu.spef \
+	  MODE_SDC=$(HANDOFF)/csu_func.sdc MODEL_OUT=$@ LIBRARY_NAME=csu_$* PLATFORM_DIR=$(PLATFORM_DIR) \
+	  LIB_FILES="$(call corner_libs,$(shell echo $* | tr a-z A-Z))") \
+	  > $(HANDOFF)/logs/model_$*.log 2>&1 || (tail -20 $(HANDOFF)/logs/model_$*.log; exit 1)
+
+# ----------------------------------------------------------------------------
+# Hand-off checks
+# ----------------------------------------------------------------------------
+# Each standalone SDC must give the committed one's worst slack in both
+# timers, the flow's and OpenSTA. The timers differ from each other by a few
+# ps, so each is compared with itself. A session that fails leaves no
+# report, which the verdict counts as a failure.
+HANDOFF_REPORTS = $(foreach mode,$(HANDOFF_MODES),$(addprefix $(HANDOFF_CHECKS)/timing_$(mode)_, \
+                    sta_committed.txt sta_handoff.txt)) \
+                  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECKS)/timing_$(mode)_flow_handoff.txt) \
+                  $(addprefix $(HANDOFF_CHECKS)/,layout.txt models.txt netlist.txt)
+
+handoff-check: $(HANDOFF_REPORTS)
+	@set -o pipefail; python3 tests/checks/handoff_check.py --handoff $(HANDOFF) --modes $(HANDOFF_MODES) \
+	  --corners $(HANDOFF_CORNERS) | tee $(HANDOFF_CHECKS)/verdict.txt
+
+$(HANDOFF_CHECKS)/timing_%_sta_committed.txt: constraints/csu_%.sdc $(HANDOFF)/csu.v $(HANDOFF)/csu.spef
+	@echo "handoff check: $* slack, committed SDC, OpenSTA"
+	@$(HANDOFF_LIBS) NETLIST=$(HANDOFF)/csu.v SDC_FILE=$< SPEF=$(HANDOFF)/csu.spef REPORT=$@ COMMITTED=1 \
+	  sta -no_init -exit tests/checks/handoff_timing.tcl > $(@:.txt=.log) 2>&1 || (tail -5 $(@:.txt=.log); rm -f $@)
+
+$(HANDOFF_CHECKS)/timing_%_sta_handoff.txt: $(HANDOFF)/csu_%.sdc $(HANDOFF)/csu.v $(HANDOFF)/csu.spef
+	@echo "handoff check: $* slack, standalone SDC, OpenSTA"
+	@$(HANDOFF_LIBS) NETLIST=$(HANDOFF)/csu.v SDC_FILE=$< SPEF=$(HANDOFF)/csu.spef REPORT=$@ \
+	  sta -no_init -exit tests/checks/handoff_timing.tcl > $(@:.txt=.log) 2>&1 || (tail -5 $(@:.txt=.log); rm -f $@)
+
+$(HANDOFF_CHECKS)/timing_%_flow_handoff.txt: $(HANDOFF)/csu_%.sdc $(HANDOFF)/csu.odb $(HANDOFF)/csu.spef
+	@echo "handoff check: $* slack, standalone SDC, layout timer"
+	@$(call run_layout_script,tests/checks/handoff_timing.tcl,$(HANDOFF_LIBS) DESIGN_DB=$(HANDOFF)/csu.odb \
+	  SDC_FILE=$< SPEF=$(HANDOFF)/csu.spef REPORT=$@) > $(@:.txt=.log) 2>&1 || (tail -5 $(@:.txt=.log); rm -f $@)
+
+$(HANDOFF_CHECKS)/layout.txt: $(HANDOFF)/csu.def $(HANDOFF)/csu.lef $(HANDOFF_MODELS)
+	@echo "handoff check: abstract and models against the DEF, OpenROAD"
+	@LEF_FILES="$(HANDOFF_LEFS)" DEF_FILE=$(HANDOFF)/csu.def ABSTRACT=$(HANDOFF)/csu.lef MODELS="$(HANDOFF_MODELS)" \
+	  REPORT=$@ openroad -no_init -exit tests/checks/handoff_layout.tcl > $(@:.txt=.log) 2>&1 \
+	  || (tail -5 $(@:.txt=.log); rm -f $@)
+
+$(HANDOFF_CHECKS)/models.txt: $(HANDOFF)/csu.v $(HANDOFF)/csu_func.sdc $(HANDOFF_MODELS)
+	@echo "handoff check: models against the ports, OpenSTA"
+	@LIB_FILES="$(SLOW_LIBS)" NETLIST=$(HANDOFF)/csu.v SDC_FILE=$(HANDOFF)/csu_func.sdc MODELS="$(HANDOFF_MODELS)" \
+	  REPORT=$@ sta -no_init -exit tests/checks/handoff_models.tcl > $(@:.txt=.log) 2>&1 \
+	  || (tail -5 $(@:.txt=.log); rm -f $@)
+
+$(HANDOFF_CHECKS)/netlist.txt: $(HANDOFF)/csu_pg.v
+	@echo "handoff check: netlist with supplies, OpenROAD"
+	@LEF_FILES="$(HANDOFF_LEFS)" NETLIST=$< REPORT=$@ \
+	  openroad -no_init -exit tests/checks/handoff_netlist.tcl > $(@:.txt=.log) 2>&1 || (tail -5 $(@:.txt=.log); rm -f $@)
