@@ -74,6 +74,12 @@ synth: $(RESULTS)/1_2_yosys.v
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
+# Each stage calls the stock flow with the results of the stages before it
+# held as they are (-o). Without that, the stock flow remade earlier stages
+# whenever a file of its own had a newer date, and a remade placement lost
+# the placement-stage repair below (runs/route_final6.rst).
+KEEP = $(foreach file,$(1),-o $(CURDIR)/$(RESULTS)/$(file).odb -o $(CURDIR)/$(RESULTS)/$(file).sdc)
+
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_2_yosys.v $(STAMPS)/floorplan.sum
 	rm -f $(RESULTS)/1_synth.* $(RESULTS)/[2-6]_*
 	$(FLOW) floorplan
@@ -82,20 +88,20 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_2_yosys.v $(STAMPS)/floorplan.sum
 # of a repaired netlist, as after the clock tree
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sum
 	rm -f $(RESULTS)/[3-6]_*
-	$(FLOW) place
-	$(FLOW) place_repair_timing
+	$(FLOW) $(call KEEP,2_floorplan) place
+	$(FLOW) $(call KEEP,2_floorplan) place_repair_timing
 	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sum
 	rm -f $(RESULTS)/[4-6]_*
-	$(FLOW) cts
+	$(FLOW) $(call KEEP,2_floorplan 3_place) cts
 
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sum
 	rm -f $(RESULTS)/[5-6]_*
-	$(FLOW) route
+	$(FLOW) $(call KEEP,2_floorplan 3_place 4_cts) route
 
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
-	$(FLOW) finish
+	$(FLOW) $(call KEEP,2_floorplan 3_place 4_cts 5_route) finish
 	$(call run_layout_script,flow/write_def.tcl,DESIGN_DB=$(RESULTS)/6_final.odb DEF_FILE=$(RESULTS)/6_final.def)
 
 floorplan: $(RESULTS)/2_floorplan.odb

@@ -15,7 +15,7 @@ csu,bench_unclipped_latency_cycles,48
 csu,bench_unclipped_tri_per_kcycle,333.333
 csu,bench_workload_end_ns,5716.46
 csu,bench_workload_start_ns,276.14
-csu,cell_area_um2,28711.7
+csu,cell_area_um2,27871.9
 csu,core_area_um2,58378.3
 csu,die_area_um2,60529.2
 csu,excepted_endpoints,1016
@@ -23,7 +23,7 @@ csu,exceptions,16
 csu,hold_slack_ns,0.013065
 csu,max_delays_ns,1.23333
 csu,period_ns,0.83333
-csu,power_mw,239.81
+csu,power_mw,238.61
 csu,setup_slack_ns,0.017732
 csu,synth_cells,145834
 csu,timed_endpoints,138346
