@@ -3,7 +3,10 @@ Routed block after the clip engine rework (route-final5)
 ==================================================
 
 The layout was rebuilt four times after the clip engine's rework, at four
-threads each, and the last of them is the release layout. Every figure
+threads each. The last of them was taken for the release layout, but the
+stock flow had remade its placement by date and dropped the
+placement-stage repair, and a clean build does not give it
+(runs/route_final6.rst). Every figure
 below is from the routed-layout check (``make route-check``, SS setup and
 FF hold with the flow's extraction) and the clock report
 (``make clock-report``).

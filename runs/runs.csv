@@ -35,3 +35,8 @@ route-final5,c2815d8,route,7.6,,13.5,0,0,58378,supply grid centred on the bumps;
 grid-centred,uncommitted,route,,,,,,58378,grid change on the frozen RTL; sign-off IR at 230.7 mW: pad VDD 1.35% VSS 1.53%; one point on the own M8/M9 crossing VDD 2.20% VSS 2.43% (was 4.24% and 2.40%)
 signoff-final6,c2815d8,route,17.7,0,13.1,0,0,58378,whole sign-off run with --record on route-final5: SIGNOFF PASS (28 passed); 239.8 mW; drop 1.48%; figures in runs/signoff.csv
 power-final6,c2815d8,route,,,,,,58378,power ratios on route-final5: partial 42.1% and idle 3.7% of 80.0 mW standard-cell full load
+route-final6,e3a93be,route,6.4,0.0,13.8,0,0,58378,clean build of the c2815d8 layout inputs; 3452 clock buffers; cell area 27872 um2; clock report: registers 32.6 ps from the mean and one SRAM lead 60.2 ps (bounds 30 and 40 +- 20)
+record-final6,d2a194c,route,,,,,,58378,signoff --only placement,power --record on route-final6: cell area 27872 um2 and 238.6 mW written to runs/signoff.csv
+one-point-final6,d2a194c,route,,,,,,58378,make ir-one-point on route-final6 at 238.6 mW: one feed point a bump VDD 2.16% VSS 2.37% (limit 2.4%)
+clock-eco2,uncommitted,route,7.6,,1.6,0,0,58378,BUFx2 in front of early SRAM pins on a remade placement: leads -8 to -11 ps and FF hold 1.6 ps; not kept
+route-final7,25c6c8b,route,6.4,0.0,13.8,0,0,58378,route-final6 with the clock pass of the routed-layout repair: registers within 24.9 ps of the mean; SRAM leads 31.9 to 52.4 ps

@@ -41,5 +41,11 @@ chains, clock report, and the power ratios (run power-final6: partial
 42.1%, idle 3.7% of the full-load standard-cell power of 80.0 mW).
 
 ``make signoff`` from a clean checkout, which would judge the record
-check against this file, was not run. The DRC check covered the sample of
+check against this file, was not run.
+
+Later finding: route-final5 is not the layout that the committed files
+build. The stock flow remade its placement by date, and the placement
+lost the placement-stage timing repair (runs/route_final6.rst). Every figure above
+is of that layout; the clean build is route-final6, and the release
+figures come from a run on the release layout. The DRC check covered the sample of
 windows that the command draws; the rest of the die was not checked.
