@@ -1,0 +1,425 @@
+==============================
+Ganzhou-CSU integration
+==============================
+
+1 Design
+========
+
+Ganzhou-CSU is hardened as one flat level, ``csu``, in ASAP7 for 1.2 GHz
+at the SS corner (0.63 V, 100 C), with 22 SRAM macros and one setup pipe
+(``PIPES`` = 1). Every instance is the same layout. The die is
+301.32 x 200.88 um (60,529 um2) with a core of 297.00 x 196.56 um and a
+margin of 2.16 um. Signals are routed on M2 to M7, and M8 and M9 carry
+only the supply grid. The figures of this document are given in the
+block's own coordinates, with the origin at the lower-left corner of the
+die in R0.
+
+The hand-off views are built from the layout of run |TBD release_run| at
+commit |TBD release_commit|, whose whole sign-off run ended
+|TBD signoff_verdict|.
+
+2 Clocks
+========
+
+The block has two clocks, which are asynchronous to each other. They may
+come from unrelated sources. The clocks of each mode are given below.
+
+=========== ====== =========== ============ ======================================
+SDC clock   Port   func        shift        Use
+=========== ====== =========== ============ ======================================
+core_clk    clk    833.33 ps   10 ns        data path, clock gates and BIST
+apb_clk     pclk   5 ns        10 ns        APB slave and shadow registers
+=========== ====== =========== ============ ======================================
+
+In shift mode both clock ports carry the 100 MHz shift clock. The two shift
+clocks need no phase relation, because no chain crosses between them.
+Setup uncertainty is 25 ps and hold uncertainty 8 ps in both modes.
+
+Every signal between the domains enters a two-flop synchronizer or is held
+still by the commit and BIST handshakes, and is bounded to one core
+period without a hold check.
+
+Port budgets count from the mean arrival of the clock at the block's
+registers, not from the clock pin, so the neighbours' registers must be
+clocked at that point. The insertion delays from the pin to the register
+mean are given below.
+
+=========== ========================== ==========================
+Clock       SS                         FF
+=========== ========================== ==========================
+core_clk    303.1 ps                   182.5 ps
+apb_clk     84.4 ps                    50.0 ps
+=========== ========================== ==========================
+
+The tree keeps every register within 30 ps of its clock's mean arrival.
+
+3 Resets
+========
+
+3.1 Power-up
+------------
+
+Both reset pins are active low and asynchronous, and each enters a
+three-flop synchronizer of its own domain. No flop has an asynchronous
+reset, so both clocks must run while a reset is held. At power-up both
+pins must be low from the start, and they are released in the order
+below.
+
+======== ================================================== ==============
+Pin      Minimum at power-up                                Minimum later
+======== ================================================== ==============
+presetn  4 pclk cycles                                      4 pclk cycles
+rst_n    5 pclk cycles and then 3 clk cycles after presetn  4 clk cycles
+         falls, 40 clk cycles at the nominal clocks
+======== ================================================== ==============
+
+Until the APB reset has acted, the request flags of the commit and BIST
+handshakes hold unknown values. A shorter rst_n at power-up can let the
+core take a request of unknown value and copy shadow registers that hold
+power-up values.
+
+A port closes on the 3rd edge of its clock after the pin falls, and the
+internal reset starts on the 4th. After the pin rises the internal reset
+ends on the 4th edge and the port opens on the 5th. The internal reset
+lasts as many cycles as the pin was low. The path from each pin to the
+first stage of its synchronizer is bounded to 400 ps and has no hold
+check.
+
+3.2 Reset of one domain
+-----------------------
+
+Each reset can be asserted alone, and the block's ports then behave as
+below.
+
+============ ================================================================
+Reset        Effect at the ports
+============ ================================================================
+rst_n alone  ``vtx_ready``, ``tri_ready`` and ``ras_valid`` go low from the
+             3rd edge, also while a packet is offered, which is then
+             withdrawn. Every triangle and packet in flight is lost and the
+             active configuration returns to its defaults. The position
+             cache keeps its contents, except slots written in the last two
+             cycles. A commit or BIST request still pending from the APB
+             side is carried out after the reset, and the ports stay closed
+             until it is done. The APB port goes on working.
+presetn      ``apb_pready`` is low while the APB domain is in reset. A
+alone        commit that the core has already started is completed, and one
+             that it has not seen is dropped. A BIST request is dropped, and
+             BIST_DONE, BIST_PASS and BIST_FAIL read zero afterwards. The
+             busy bits of STATUS read one until the handshake is idle. The
+             shadow registers keep their contents. Traffic on the core
+             ports is not affected.
+============ ================================================================
+
+After both resets the block is as after power-up, except for the shadow
+registers and a commit that the core had seen before its reset. The
+Ganzhou-CSU interface document, section 5, gives the full behaviour.
+
+4 Ports
+=======
+
+4.1 Timing budgets
+------------------
+
+Each budget is the time reserved outside the block, counted from the
+clock edge at the mean arrival of the block's registers. An input must
+reach its pin within the budget after that edge, and the block makes an
+output valid the budget ahead of the next edge. The minimum of every
+budget is 0 ps, so an input must not change before the edge. Every input
+is driven by a BUFx4_ASAP7_75t_L and every output sees 4 fF. The budgets
+of the func mode are given below.
+
+============================= ========= ============ ============
+Ports                         Clock     Input (ps)   Output (ps)
+============================= ========= ============ ============
+vtx_*, tri_*                  core_clk  350          350
+ras_*                         core_clk  400          400
+apb_*                         apb_clk   2,500        2,500
+scan_in[14:0], scan_out[14:0] core_clk  400          400
+scan_in[15], scan_out[15]     apb_clk   400          400
+============================= ========= ============ ============
+
+In the func mode ``scan_en`` and ``scan_mode`` must be held at 0. In the
+shift mode every port, functional or scan, gets 3,000 ps (30% of the
+shift period) in both directions on the clock of its domain. The chains 0
+to 14 and the vertex, triangle and rasterizer ports use core_clk, and
+chain 15 and the APB port use apb_clk.
+
+Sign-off timing of the release layout is given below.
+
+========== ======================= ======================== ========================
+Mode       Setup at SS             Hold at SS               Hold at FF
+========== ======================= ======================== ========================
+func       +17.7 ps                +27.5 ps                 +13.1 ps
+shift      +322.3 ps               +27.5 ps                 +13.1 ps
+========== ======================= ======================== ========================
+
+4.2 Pins
+--------
+
+Pins lie on M4 on the west and east edges and on M5 on the south edge, at
+least four tracks apart, each interface together in bit order. The north
+edge has no pin. The exact positions are those of the LEF abstract.
+
+=================================================== ====== ===== =================
+Ports                                               Edge   Layer Span (um)
+=================================================== ====== ===== =================
+vtx_*, tri_*                                        west   M4    whole edge
+ras_*                                               east   M4    whole edge
+apb_*                                               south  M5    60.26 to 132.58
+clk, rst_n, pclk, presetn                           south  M5    138.61 to 150.66
+scan_en, scan_mode, scan_in[15:0], scan_out[15:0]   south  M5    156.69 to 241.06
+=================================================== ====== ===== =================
+
+5 Supply
+========
+
+5.1 Bumps
+---------
+
+The block has one supply, VDD and VSS, and its supply pins are the M9
+straps. VDD and VSS bumps alternate in a checkerboard on a 50 um pitch
+from (25, 25) um, with VDD at that first site, 12 bumps for each net. The
+bump centres are given below.
+
+====== ========================= ===================
+Net    x (um)                    y (um)
+====== ========================= ===================
+VDD    25, 125, 225              25, 125
+VDD    75, 175, 275              75, 175
+VSS    75, 175, 275              25, 125
+VSS    25, 125, 225              75, 175
+====== ========================= ===================
+
+M8 and M9 are filled with 2 um straps that alternate VDD and VSS in pairs
+every 6.25 um. Every bump centre lies in the 1.12 um gap of a pair, with
+VDD below and left of it. Sign-off takes each bump as a 16 um square pad
+on M9, centred on the bump, with vias to every M9 strap of its own net
+that lies wholly under it. That gives each bump two straps, each fed at
+five points along 14 um. The sign-off drop assumes that the bump
+connection of every instance provides such vias under the whole pad; with
+one via stack a bump, on the crossing of its own straps nearest the
+centre, the drop still passes but with less margin (section 5.2).
+
+5.2 Drop
+--------
+
+The static drop limit is 2.4% of the supply at full load, which is 3% at
+1.25 times full-load power. The drop of the release layout at full load,
+at TT (0.7 V), is given below for the pad and for one feed point a bump
+on the crossing of its own M8 and M9 straps nearest its centre.
+
+=============================== ========================== ========================== =======
+Feed points                     VDD                        VSS                        Limit
+=============================== ========================== ========================== =======
+16 um pad, every strap under it 1.32%                      1.48%                      2.4%
+one point a bump, on a crossing 2.16%                      2.37%                      2.4%
+=============================== ========================== ========================== =======
+
+The one-point figures come from ``make ir-one-point`` on route-final6,
+the release layout before the routed-layout repair resized four clock
+buffers, at 238.6 mW. One point a bump passes on both rails, with 0.03
+points to spare on VSS, so the 16 um pad is the condition under which the
+drop has its margin, not the condition for passing. Both rails drop most
+in the clip store, whose macros lie next to bumps of the other net. M8 and M9 are
+given 8.4 and 8.9 mohm per square, because the kit gives them no
+resistance.
+
+5.3 Power
+---------
+
+Power is reported at TT on the routed layout with extracted parasitics,
+over three workloads of the testbench. Each SRAM counts 3 mW in every
+cycle. The idle and partial figures are judged on standard-cell power
+against that of full load.
+
+========= ================================================ ========================== ============
+Load      Workload                                         Power                      Limit
+========= ================================================ ========================== ============
+full      one triangle in sixteen clipped, as fast as      239.8 mW, of which 80.0 mW -
+          taken                                            in standard cells
+partial   unclipped triangles arriving with probability    42.1% of full-load         45%
+          1/9 a cycle, a third of the peak rate            standard-cell power
+idle      clocks running, no traffic                       3.7% of full-load          15%
+                                                           standard-cell power
+========= ================================================ ========================== ============
+
+Under the frozen RTL full load drew 230.7 mW, 70.8 mW of it in standard
+cells, with partial load at 41.8% and idle at 3.6%. At one unclipped
+triangle every three cycles, the full rate of the one pipe, standard-cell
+power was 93.1% of full load. No SRAM is enabled in an idle cycle, and
+each unit's clock gate closes when the unit has no work.
+
+6 Keep-out
+==========
+
+The keep-out is a 20 x 20 um square for the thermal sensor and process
+monitor, from (180.792, 110.484) to (200.792, 130.484) um. Its parts are
+listed below.
+
+======================== ===================================================
+Part                     Effect
+======================== ===================================================
+placement blockage       no standard cell or SRAM inside
+routing obstructions     no signal or clock wire of the block on M1 to M7
+rows split at its edge   no tap, end cap, M1 or M2 rail or fill inside
+supply grid              M5, M6 and M7 straps stop at its edge
+M8 and M9                the block's supply straps pass over it
+======================== ===================================================
+
+A sensor placed in the keep-out may therefore use M1 to M7 inside the
+square, but not M8 or M9. The block has no port for the sensor and no
+routing channel to it on M1 to M7: the abstract closes those layers over
+the whole block except the square.
+
+The parent reaches the square from above. M8 runs east-west and M9
+north-south, and each is filled with 2 um straps with gaps of 1.12 um and
+1.13 um between them, so their gaps cross in holes of about 1.1 x 1.1 um,
+about 36 of them over the square. A wire that runs beside a 2 um strap for
+more than 1.8 um needs 1.0 um of space on these layers, so no parent wire
+can run along a gap; a via stack can drop through a hole, since a landing
+shorter than 1.2 um needs only 0.04 um. The sensor's signals therefore
+leave the square by via stacks from M7 through the holes to the layer
+above M9 (the bump layer), and run there between the bumps; the VSS bump
+at (175, 125) um overlaps the square's west edge by 2.2 um, and the rest
+of the square is clear of bumps. The sensor may take its supply from the
+block's M8 straps over the square through V7. The abstract gives M8
+strap by strap and M9 as the supply pins, so the holes are visible to the
+parent's router. This route was read from the abstract and the kit's
+rules only: no parent layout or DRC run has tried it.
+
+7 Test
+======
+
+7.1 Scan
+--------
+
+Full scan uses 16 chains, each inside one clock domain. Every functional
+flop is a scan flop, the reset synchronizers included, and no chain
+starts or ends on the first stage of a synchronizer. The chains are given
+below.
+
+========== ========= ======================================= ===================================
+Chains     Clock     Flops                                   Ports
+========== ========= ======================================= ===================================
+0 to 14    core_clk  2,158 or 2,159 each, 32,378 in all      scan_in[14:0], scan_out[14:0]
+15         apb_clk   295                                     scan_in[15], scan_out[15]
+========== ========= ======================================= ===================================
+
+Each flop takes the previous flop's inverted output, so the shifted data
+is inverted at every stage, and patterns must allow for it. Each
+``scan_out`` is driven by a buffer of its own. The scan inputs are
+listed below.
+
+========== ======= ======= ==================================================
+Port       func    shift   Effect
+========== ======= ======= ==================================================
+scan_en    0       1       every scan flop takes its scan input, through a
+                           buffer tree of its own
+scan_mode  0       1       holds the test enable of every clock gate open
+========== ======= ======= ==================================================
+
+Only the func and shift modes are constrained. Capture at speed was not
+timed, and no pattern set or fault coverage has been made. The shift of
+all 16 chains, with a pattern through every flop, is simulated on the
+netlist of the release layout by the project's own scan check, which
+``make signoff`` runs.
+
+7.2 Memory BIST
+---------------
+
+BIST runs March C- on all 22 macros in parallel. It is started by writing
+1 to bit 1 (BIST_START) of CONTROL at 0x008. The core then closes both
+input ports, drains every accepted triangle until its packets have left,
+and runs the march. The march walks 256 addresses in six elements and
+takes 2,560 core cycles, 2.13 us at 1.2 GHz. From the CONTROL write to
+STATUS showing done, the test takes 2,643 core cycles (2.20 us) on an
+idle block, from the write to BIST_BUSY clear, in the top-level
+testbench; triangles in flight add their drain time. A second start or
+a commit during a BIST is refused with PSLVERR, a shadow write is taken,
+and the position cache holds no valid vertex afterwards (Ganzhou-CSU
+interface document, section 3). The result is read from the registers below.
+
+======= ========= ======= =========== ========================================
+Address Register  Bits    Name        Meaning
+======= ========= ======= =========== ========================================
+0x004   STATUS    1       BIST_BUSY   a BIST or its handshake is not yet idle
+0x004   STATUS    2       BIST_DONE   BIST_FAIL holds the result of a
+                                      finished test
+0x004   STATUS    3       BIST_PASS   BIST_DONE and no fail flag set
+0x00C   BIST_FAIL 7:0     -           position cache, bank b low half at 2b,
+                                      high at 2b+1
+0x00C   BIST_FAIL 13:8    -           clip store macros 0 to 5
+0x00C   BIST_FAIL 15:14   -           descriptor banks 0 and 1
+0x00C   BIST_FAIL 21:16   -           packet banks 0 and 1, parts 0 to 2 each
+======= ========= ======= =========== ========================================
+
+The fail flags are cleared when a BIST starts. On the netlist of the
+release layout, the top-level testbench runs BIST clean (every flag
+clear, BIST_PASS set) and with a read fault planted in one macro of each
+type at once: position cache bank 1 low half, clip store macro 2,
+descriptor bank 1 and packet bank 1 part 2. BIST_FAIL then reads
+0x00208404, those four flags and no other.
+
+8 Views
+=======
+
+The views are built by ``make handoff`` into build/handoff/, from the
+routed layout and its constraints. They are listed below.
+
+================================= ==============================================================
+View                              Made from
+================================= ==============================================================
+merged GDS                        the routed layout merged with the kit's cell layouts. The
+                                  kit gives the clip store's register file no layout, and the
+                                  merge accepts an empty cell for every SRAM.
+routed database and DEF           the final stage of the layout, with the scan chains, clock
+                                  tree and repair
+LEF abstract                      the routed layout, with the pins on M4 and M5 and the supply
+                                  pins on M9
+Liberty, func, SS, TT and FF      the routed layout with extracted parasitics, in the func mode,
+                                  with the SRAMs' typical views at every corner
+netlist, with and without supply  the routed layout, scan chains included
+pins
+SPEF                              extraction of the routed layout. The kit's extraction rules hold
+                                  one model, so the one SPEF serves SS, TT and FF.
+SDC, func and shift               the constraints of each mode, standing alone
+================================= ==============================================================
+
+9 Sign-off coverage
+===================
+
+Sign-off ran timing at SS, TT and FF in both modes, with the kit's one
+set of extraction rules at every corner, power and static drop at TT,
+and the deck, routing, pin and equivalence checks. The checks below did not cover the whole block, and
+the figures named rest on them.
+
+======================== =============================================== ==========================
+Check                    Not covered                                     Figures that rest on it
+======================== =============================================== ==========================
+DRC                      The deck ran on 131 of the die's 651 windows,   every DRC result
+                         drawn at random. 455,591 markers in 13 rules
+                         that stock blocks break too were not judged.
+                         The kit has no antenna rules.
+LVS                      The kit has no LVS deck. The GDS's metal and    connectivity of the GDS
+                         vias were traced to the cells' pins and no
+                         device was extracted. The SRAMs are black boxes
+                         taken as their LEF pins.
+SRAM views               The SRAMs have typical views only, used at SS   every path into or out of
+                         and FF with a 10% derate, against 5% on cells   an SRAM, SRAM power
+                         and wires.
+power                    Activity comes from a run without cell delays,  power, drop
+                         so glitch power is left out. Each SRAM counts
+                         3 mW in every cycle.
+drop                     Static only, with the 16 um pad of section 5.1. the drop of section 5.2
+                         Dynamic drop and current density were not
+                         analysed.
+equivalence              Compared with ``scan_en`` and ``scan_mode`` at  the scan outputs, which
+                         0 and the scan outputs left out. 665 of 82,727  the simulated shift
+                         compare points, in the setup pipe's edge area,  covers instead
+                         rest on 20,000 random cycles.
+======================== =============================================== ==========================
+
+.. |TBD release_run| replace:: TBD
+.. |TBD release_commit| replace:: TBD
+.. |TBD signoff_verdict| replace:: TBD
