@@ -264,8 +264,8 @@ with a clock pass on the routed wires: a BUFx4 or BUFx8 leaf whose
 registers arrive more than 25 ps after the register mean becomes a
 BUFx12f, and the tap of an SRAM clock pin more than 55 ps ahead of it is
 made one size smaller; the touched nets are routed again. On route-final6
-it took the register spread from 32.6 to 24.9 ps and the latest SRAM lead
-from 60.2 to 52.4 ps, with the slack unchanged. The leads of the routed
+it brought the farthest register from 32.6 to 24.9 ps off the mean and
+the largest SRAM lead from 60.2 to 52.4 ps, with the slack unchanged. The leads of the routed
 layout are given by the clock report.
 
 The tree of ``apb_clk`` serves its 295 registers from 14 buffers on two
