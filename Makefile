@@ -219,9 +219,14 @@ check-x:
 
 # No macro enable and no unit clock-gate enable high or unknown in 4,000
 # cycles after reset, after a commit, after a drained stream and after BIST
+# The last run forces the intake gate's enable on the netlist, whose gates
+# the layout resizes, and must fail.
 check-idle-sram:
 	status=0; tools/checks/idle_sram.sh rtl $(CHECKS)/idle_sram_rtl $(RTL_FILES) || status=1; \
-	tools/checks/idle_sram.sh netlist $(CHECKS)/idle_sram_netlist $(X_NETLIST) || status=1; exit $$status
+	tools/checks/idle_sram.sh netlist $(CHECKS)/idle_sram_netlist $(X_NETLIST) || status=1; \
+	$(EXPECT) 1 $(CHECKS)/fixtures/idle_gate_netlist.log -p '^IDLE SRAM FAIL: u_cg_intake\.u_icg ENA at .* reset window' -- \
+	  env IDLE_SRAM_PLUSARGS=+force_gate tools/checks/idle_sram.sh netlist $(CHECKS)/fixtures/idle_gate_netlist $(X_NETLIST) \
+	  || status=1; exit $$status
 
 check-slvt:
 	python3 tests/checks/vt_share.py $(CHECK_DEF) --design design.json --limit 32

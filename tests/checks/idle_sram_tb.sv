@@ -158,7 +158,43 @@ bind fakeram_256x64     idle_sram_watch #("ce_in",  "we_in")  u_idle_watch (.clk
 bind fakeram7_128x64    idle_sram_watch #("ce_in",  "we_in")  u_idle_watch (.clk(clk),  .first_enable(ce_in),  .second_enable(we_in));
 bind fakeram7_64x256    idle_sram_watch #("ce_in",  "we_in")  u_idle_watch (.clk(clk),  .first_enable(ce_in),  .second_enable(we_in));
 bind fakeregfile_128x64 idle_sram_watch #("ren_in", "wen_in") u_idle_watch (.clk(rclk), .first_enable(ren_in), .second_enable(wen_in));
+// The RTL instantiates ICGx1 for every clock gate. The layout resizes the
+// gates and changes their threshold voltage, so on a netlist every ICG cell
+// of the kit is watched; only the unit gates are judged.
+`ifdef IDLE_SRAM_NETLIST
+bind ICGx1_ASAP7_75t_L      idle_gate_watch u_idle_watch (.clk(CLK), .enable(ENA));
+bind ICGx1_ASAP7_75t_R      idle_gate_watch u_idle_watch (.clk(CLK), .enable(ENA));
+bind ICGx1_ASAP7_75t_SL     idle_gate_watch u_idle_watch (.clk(CLK), .enable(ENA));
+bind ICGx2_ASAP7_75t_L      idle_gate_watch u_idle_watch (.clk(CLK), .enable(ENA));
+bind ICGx2_ASAP7_75t_R      idle_gate_watch u_idle_watch (.clk(CLK), .enable(ENA));
+bind ICGx2_ASAP7_75t_SL     idle_gate_watch u_idle_watch (.clk(CLK), .enable(ENA));
+bind ICGx2p67DC_ASAP7_75t_L idle_gate_watch u_idle_watch (.clk(CLK), .enable(ENA));
+bind ICGx2p67DC_ASAP7_75t_R idle_gate_watch u_idle_watch (.clk(CLK), .enable(ENA));
+bind ICGx2p67DC_ASAP7_75t_SL idle_gate_watch u_idle_watch (.clk(CLK), .enable(ENA));
+bind ICGx3_ASAP7_75t_L      idle_gate_watch u_idle_watch (.clk(CLK), .enable(ENA));
+bind ICGx3_ASAP7_75t_R      idle_gate_watch u_idle_watch (.clk(CLK), .enable(ENA));
+bind ICGx3_ASAP7_75t_SL     idle_gate_watch u_idle_watch (.clk(CLK), .enable(ENA));
+bind ICGx4DC_ASAP7_75t_L    idle_gate_watch u_idle_watch (.clk(CLK), .enable(ENA));
+bind ICGx4DC_ASAP7_75t_R    idle_gate_watch u_idle_watch (.clk(CLK), .enable(ENA));
+bind ICGx4DC_ASAP7_75t_SL   idle_gate_watch u_idle_watch (.clk(CLK), .enable(ENA));
+bind ICGx4_ASAP7_75t_L      idle_gate_watch u_idle_watch (.clk(CLK), .enable(ENA));
+bind ICGx4_ASAP7_75t_R      idle_gate_watch u_idle_watch (.clk(CLK), .enable(ENA));
+bind ICGx4_ASAP7_75t_SL     idle_gate_watch u_idle_watch (.clk(CLK), .enable(ENA));
+bind ICGx5_ASAP7_75t_L      idle_gate_watch u_idle_watch (.clk(CLK), .enable(ENA));
+bind ICGx5_ASAP7_75t_R      idle_gate_watch u_idle_watch (.clk(CLK), .enable(ENA));
+bind ICGx5_ASAP7_75t_SL     idle_gate_watch u_idle_watch (.clk(CLK), .enable(ENA));
+bind ICGx5p33DC_ASAP7_75t_L idle_gate_watch u_idle_watch (.clk(CLK), .enable(ENA));
+bind ICGx5p33DC_ASAP7_75t_R idle_gate_watch u_idle_watch (.clk(CLK), .enable(ENA));
+bind ICGx5p33DC_ASAP7_75t_SL idle_gate_watch u_idle_watch (.clk(CLK), .enable(ENA));
+bind ICGx6p67DC_ASAP7_75t_L idle_gate_watch u_idle_watch (.clk(CLK), .enable(ENA));
+bind ICGx6p67DC_ASAP7_75t_R idle_gate_watch u_idle_watch (.clk(CLK), .enable(ENA));
+bind ICGx6p67DC_ASAP7_75t_SL idle_gate_watch u_idle_watch (.clk(CLK), .enable(ENA));
+bind ICGx8DC_ASAP7_75t_L    idle_gate_watch u_idle_watch (.clk(CLK), .enable(ENA));
+bind ICGx8DC_ASAP7_75t_R    idle_gate_watch u_idle_watch (.clk(CLK), .enable(ENA));
+bind ICGx8DC_ASAP7_75t_SL   idle_gate_watch u_idle_watch (.clk(CLK), .enable(ENA));
+`else
 bind ICGx1_ASAP7_75t_L  idle_gate_watch                       u_idle_watch (.clk(CLK),  .enable(ENA));
+`endif
 
 // ============================================================================
 // Bench
