@@ -156,20 +156,24 @@ The drop depends on that footprint. With a single via, a bump lands on the
 crossing of its own M8 and M9 straps nearest its centre, 1.56 um off it on
 both axes, where the M8 to M9 via array lies. A point on M9 away from such a
 crossing would send the whole bump current along M9 to the next one. The
-sign-off analysis of the final layout at full load gives the figures below,
-with the stated pad and with one feed point a bump.
+sign-off analysis at full load gives the figures below, with the stated
+pad (release run signoff-release1 on route-final7) and with one feed point
+a bump (``make ir-one-point`` on route-final6, which differs from
+route-final7 by four resized clock buffers).
 
 =============================== ========== ========== ===========
 Feed points                     VDD        VSS        Limit
 =============================== ========== ========== ===========
-16 um pad, every strap under it 1.35%      1.53%      2.4%
-one point a bump, on a crossing 2.20%      2.43%      2.4%
+16 um pad, every strap under it 1.32%      1.47%      2.4%
+one point a bump, on a crossing 2.16%      2.37%      2.4%
 =============================== ========== ========== ===========
 
 Both nets drop most in the clip store, whose macros lie next to bumps of
-the other net. A bump that fed the grid at one point would still break the
-limit on VSS, so the integration must give each bump vias to the straps
-under its whole pad.
+the other net. One feed point a bump passes too, but with 0.03 points to
+spare on VSS, so the pad under which sign-off passes with margin stays
+the stated condition on the bump connection. On the frozen RTL's grid run
+one point a bump gave 2.43% on VSS (runs/route_final5.rst); the layout
+has moved since.
 
 The SRAM supply pins are M4 bars across each macro and are reached from the
 core's M5 straps. The vias from M6 to M7 use a cut pitch of 0.078 um and
@@ -265,8 +269,8 @@ registers arrive more than 25 ps after the register mean becomes a
 BUFx12f, and the tap of an SRAM clock pin more than 55 ps ahead of it is
 made one size smaller; the touched nets are routed again. On route-final6
 it brought the farthest register from 32.6 to 24.9 ps off the mean and
-the largest SRAM lead from 60.2 to 52.4 ps, with the slack unchanged. The leads of the routed
-layout are given by the clock report.
+the largest SRAM lead from 60.2 to 52.4 ps, with the slack unchanged. The
+leads of the routed layout are given by the clock report.
 
 The tree of ``apb_clk`` serves its 295 registers from 14 buffers on two
 levels. The figures of the tree after repair, from placement estimates,

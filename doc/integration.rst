@@ -14,9 +14,10 @@ only the supply grid. The figures of this document are given in the
 block's own coordinates, with the origin at the lower-left corner of the
 die in R0.
 
-The hand-off views are built from the layout of run |TBD release_run| at
-commit |TBD release_commit|, whose whole sign-off run ended
-|TBD signoff_verdict|.
+The hand-off views are built from layout route-final7, the clean build of
+commit 1d7e1c1, whose whole sign-off run with the release bars
+(signoff-release1) ended SIGNOFF PASS. Every figure of this document is
+from that run unless it names another.
 
 2 Clocks
 ========
@@ -47,8 +48,8 @@ mean are given below.
 =========== ========================== ==========================
 Clock       SS                         FF
 =========== ========================== ==========================
-core_clk    303.1 ps                   182.5 ps
-apb_clk     84.4 ps                    50.0 ps
+core_clk    380.1 ps                   226.6 ps
+apb_clk     84.7 ps                    50.2 ps
 =========== ========================== ==========================
 
 The tree keeps every register within 30 ps of its clock's mean arrival.
@@ -150,8 +151,8 @@ Sign-off timing of the release layout is given below.
 ========== ======================= ======================== ========================
 Mode       Setup at SS             Hold at SS               Hold at FF
 ========== ======================= ======================== ========================
-func       +17.7 ps                +27.5 ps                 +13.1 ps
-shift      +322.3 ps               +27.5 ps                 +13.1 ps
+func       +9.1 ps                 +26.7 ps                 +13.7 ps
+shift      +287.0 ps               +26.7 ps                 +13.7 ps
 ========== ======================= ======================== ========================
 
 4.2 Pins
@@ -212,7 +213,7 @@ on the crossing of its own M8 and M9 straps nearest its centre.
 =============================== ========================== ========================== =======
 Feed points                     VDD                        VSS                        Limit
 =============================== ========================== ========================== =======
-16 um pad, every strap under it 1.32%                      1.48%                      2.4%
+16 um pad, every strap under it 1.32%                      1.47%                      2.4%
 one point a bump, on a crossing 2.16%                      2.37%                      2.4%
 =============================== ========================== ========================== =======
 
@@ -236,12 +237,12 @@ against that of full load.
 ========= ================================================ ========================== ============
 Load      Workload                                         Power                      Limit
 ========= ================================================ ========================== ============
-full      one triangle in sixteen clipped, as fast as      239.8 mW, of which 80.0 mW -
+full      one triangle in sixteen clipped, as fast as      238.6 mW, of which 78.8 mW -
           taken                                            in standard cells
-partial   unclipped triangles arriving with probability    42.1% of full-load         45%
-          1/9 a cycle, a third of the peak rate            standard-cell power
-idle      clocks running, no traffic                       3.7% of full-load          15%
-                                                           standard-cell power
+partial   unclipped triangles arriving with probability    193.2 mW; 43.0% of         45%
+          1/9 a cycle, a third of the peak rate            full-load cell power
+idle      clocks running, no traffic                       162.2 mW; 3.7% of          15%
+                                                           full-load cell power
 ========= ================================================ ========================== ============
 
 Under the frozen RTL full load drew 230.7 mW, 70.8 mW of it in standard
@@ -398,7 +399,7 @@ the figures named rest on them.
 Check                    Not covered                                     Figures that rest on it
 ======================== =============================================== ==========================
 DRC                      The deck ran on 131 of the die's 651 windows,   every DRC result
-                         drawn at random. 455,591 markers in 13 rules
+                         drawn at random. 454,256 markers in 14 rules
                          that stock blocks break too were not judged.
                          The kit has no antenna rules.
 LVS                      The kit has no LVS deck. The GDS's metal and    connectivity of the GDS
@@ -420,6 +421,3 @@ equivalence              Compared with ``scan_en`` and ``scan_mode`` at  the sca
                          rest on 20,000 random cycles.
 ======================== =============================================== ==========================
 
-.. |TBD release_run| replace:: TBD
-.. |TBD release_commit| replace:: TBD
-.. |TBD signoff_verdict| replace:: TBD

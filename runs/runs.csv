@@ -40,3 +40,6 @@ record-final6,d2a194c,route,,,,,,58378,signoff --only placement,power --record o
 one-point-final6,d2a194c,route,,,,,,58378,make ir-one-point on route-final6 at 238.6 mW: one feed point a bump VDD 2.16% VSS 2.37% (limit 2.4%)
 clock-eco2,uncommitted,route,7.6,,1.6,0,0,58378,BUFx2 in front of early SRAM pins on a remade placement: leads -8 to -11 ps and FF hold 1.6 ps; not kept
 route-final7,25c6c8b,route,6.4,0.0,13.8,0,0,58378,route-final6 with the clock pass of the routed-layout repair: registers within 24.9 ps of the mean; SRAM leads 31.9 to 52.4 ps
+handoff-final7,25c6c8b,route,6.4,,13.8,0,0,58378,make handoff on route-final7: 44 checks passed in 9 min 15 s
+signoff-release1,1d7e1c1,route,9.1,0,13.7,0,0,58378,make signoff SIGNOFF_FLAGS=--release from a clean clone on route-final7: SIGNOFF PASS (29 passed) with the record judged; 238.6 mW; pad drop VDD 1.32% VSS 1.47%; own idle check failed on the final netlist (gate cells resized)
+own-release1,6ced91b,route,,,,,,58378,make own-checks on route-final7 after the idle check fix: every own check passes; partial 43.0% and idle 3.7% of 78.8 mW standard-cell full load
