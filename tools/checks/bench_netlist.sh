@@ -6,6 +6,8 @@
 # The testbench reads its cases from tests/cases, so the run starts in the
 # project's root. Cells are the kit's models, as for the X check; macros are
 # the project's models, which plant the faults that +sram_fault names.
+# CSU_SOURCES names another copy of the sources (the ECO's patched one),
+# whose testbench and package are then taken.
 set -u
 
 out_dir=${1:-}
@@ -21,6 +23,7 @@ if [[ ! -f $netlist ]]; then
 fi
 
 project=$(cd "$(dirname "$0")/../.." && pwd)
+sources=${CSU_SOURCES:-$project}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 cell_models=$flow_home/platforms/asap7/verilog/stdcell
 time_limit=${BENCH_NETLIST_SECONDS:-3600}
@@ -45,9 +48,9 @@ for file in $kit_files; do
   done
 done
 # The testbench takes its widths from the design package
-echo "$project/rtl/csu_pkg.sv" >> "$list"
-echo "$project/tb/csu_tb_reset_model.sv" >> "$list"
-echo "$project/tb/csu_tb.sv" >> "$list"
+echo "$sources/rtl/csu_pkg.sv" >> "$list"
+echo "$sources/tb/csu_tb_reset_model.sv" >> "$list"
+echo "$sources/tb/csu_tb.sv" >> "$list"
 
 options=(--top csu_tb --timescale 1ps/1ps --threads 4 --seed 1 -nospecify "$@")
 echo "cd $project && poppy sim -f $list ${options[*]}" > "$out_dir/command.txt"
