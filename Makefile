@@ -18,7 +18,8 @@ SYNTH_SDC   := $(CURDIR)/constraints/csu_func.sdc
 FILE_LIST   ?= $(BUILD)/synth/files.f
 
 PLACED_DEF  := $(BUILD)/placed.def
-SIGNOFF     := signoff run signoff/csu.toml
+SIGNOFF_CONFIG ?= signoff/csu.toml
+SIGNOFF         = signoff run $(SIGNOFF_CONFIG)
 
 # The stock flow, with the synthesized netlist taken as given: without -o it
 # would run its own synthesis again
@@ -202,11 +203,15 @@ ir-estimate: $(RESULTS)/3_place.odb
 # ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
-CHECKS    := build/checks
-X_NETLIST ?= $(RESULTS)/1_2_yosys.v
-CHECK_DEF ?= $(PLACED_DEF)
-RTL_FILES  = rtl/csu_pkg.sv $(filter-out rtl/csu_pkg.sv,$(shell python3 -c \
-               "import json; print(' '.join(json.load(open('design.json'))['files']))"))
+# The checks read the layout in LAYOUT and the sources that DESIGN_JSON
+# names; the ECO's checks set both (section ECO 1 below)
+LAYOUT      ?= $(RESULTS)
+CHECKS      ?= build/checks
+DESIGN_JSON ?= design.json
+X_NETLIST   ?= $(RESULTS)/1_2_yosys.v
+CHECK_DEF   ?= $(PLACED_DEF)
+RTL_FILES    = $(shell python3 -c "import json; files = json.load(open('$(DESIGN_JSON)'))['files']; \
+                 print(' '.join(sorted(files, key=lambda name: not name.endswith('csu_pkg.sv'))))")
 MODE_SDC   = func=constraints/csu_func.sdc shift=constraints/csu_shift.sdc
 FIXTURES   = tests/fixtures/checks
 EXPECT     = tests/checks/expect.sh
@@ -238,10 +243,12 @@ check-scan:
 # macro of each of the four types (packet cache, clip store, descriptor
 # store, packet queue), each of which must stand in the fail register. The
 # last run, whose fault names a macro that the block lacks, must fail.
-BIST_FAULTS := g_pcache[1].g_half[0],g_clipstore[2],g_desc[1],g_pktq[1].g_part[2]
+BENCH_SOURCES ?= $(CURDIR)
+BIST_FAULTS   := g_pcache[1].g_half[0],g_clipstore[2],g_desc[1],g_pktq[1].g_part[2]
 
 check-bist-netlist:
-	status=0; tools/checks/bench_netlist.sh $(CHECKS)/bist_netlist $(X_NETLIST) +test=bist || status=1; \
+	status=0; export CSU_SOURCES=$(BENCH_SOURCES); \
+	tools/checks/bench_netlist.sh $(CHECKS)/bist_netlist $(X_NETLIST) +test=bist || status=1; \
 	tools/checks/bench_netlist.sh $(CHECKS)/bist_fault_netlist $(X_NETLIST) +test=bist '+sram_fault=$(BIST_FAULTS)' \
 	  || status=1; \
 	$(EXPECT) 1 $(CHECKS)/fixtures/bist_netlist.log -p '^ERROR .* no macro instance named g_desc\[2\]' \
@@ -254,7 +261,7 @@ check-clock-slew:
 
 # Power of the routed layout at full load, partial load and idle
 POWER_LOADS        := full partial idle
-POWER_OUT           = build/signoff/power_$(1)
+POWER_OUT           = build/signoff/$(POWER_PREFIX)power_$(1)
 POWER_ARGS_full    := -D workload=test=workload -D power_from=workload_start_ns -D power_to=workload_end_ns
 POWER_ARGS_partial := -D workload=test=partial -D power_from=partial_start_ns -D power_to=partial_end_ns
 POWER_ARGS_idle    := -D workload=test=idle -D power_from=idle_start_ns -D power_to=idle_end_ns
@@ -338,10 +345,10 @@ route-check-fixture:
 # ----------------------------------------------------------------------------
 # Registers within the tree's 30 ps bound of their mean; SRAM clock pins
 # 40 ps ahead of it, within 20 ps (Floorplan, Clock tree)
-clock-report: $(RESULTS)/6_final.gds
+clock-report: $(LAYOUT)/6_final.gds
 	@mkdir -p $(CHECKS)
-	$(call run_layout_script,flow/clock_report.tcl,DESIGN_DB=$(RESULTS)/6_final.odb \
-	  DESIGN_SDC=$(RESULTS)/6_final.sdc DESIGN_SPEF=$(RESULTS)/6_final.spef REPORT=$(CHECKS)/clock_report.txt \
+	$(call run_layout_script,flow/clock_report.tcl,DESIGN_DB=$(LAYOUT)/6_final.odb \
+	  DESIGN_SDC=$(LAYOUT)/6_final.sdc DESIGN_SPEF=$(LAYOUT)/6_final.spef REPORT=$(CHECKS)/clock_report.txt \
 	  SLOW_LIB_FILES="$(SLOW_LIBS)" SKEW_BOUND_PS=30 SRAM_LEAD_PS=40 SRAM_LEAD_TOLERANCE_PS=20)
 
 # ----------------------------------------------------------------------------
@@ -356,15 +363,15 @@ bump-sources: $(RESULTS)/6_final.gds
 # and M9 straps nearest its centre: the figure for a bump connection that
 # lacks the 16 um pad. The run uses a copy of the project whose sign-off
 # configuration has the one-point feed list; everything else is linked.
-ONE_POINT := build/one_point
+ONE_POINT ?= build/one_point
 
-ir-one-point: $(RESULTS)/6_final.gds
+ir-one-point: $(LAYOUT)/6_final.gds
 	rm -rf $(ONE_POINT) && mkdir -p $(ONE_POINT)/signoff
 	for entry in $(filter-out build signoff,$(wildcard *)); do ln -s $(CURDIR)/$$entry $(ONE_POINT)/$$entry; done
 	ln -s $(realpath build) $(ONE_POINT)/build
 	cp -r signoff/. $(ONE_POINT)/signoff/
-	python3 flow/bump_sources.py $(RESULTS)/6_final.def --config $(ONE_POINT)/signoff/csu.toml --one-point
-	cd $(ONE_POINT) && $(SIGNOFF) --only power,ir -j 2 --out build/signoff/ir_one_point
+	python3 flow/bump_sources.py $(LAYOUT)/6_final.def --config $(ONE_POINT)/$(SIGNOFF_CONFIG) --one-point
+	cd $(ONE_POINT) && $(SIGNOFF) --only power,ir -j 2 --out build/signoff/$(POWER_PREFIX)ir_one_point
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -382,8 +389,13 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff-run own-checks ir-one-point
 
-signoff: $(RESULTS)/6_final.gds
-	$(MAKE) --no-print-directory -k signoff-run own-checks
+# make signoff builds the release layout and the ECO on it, runs the whole
+# sign-off of both side by side, and then the own checks on the ECO layout
+signoff: $(RESULTS)/6_final.gds eco
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-run signoff-run-eco || status=1; \
+	$(MAKE) --no-print-directory own-checks-eco || status=1; \
+	exit $$status
 
 signoff-run:
 	$(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/csu
@@ -393,11 +405,71 @@ own-checks:
 	@status=0; \
 	for check in $(OWN_CHECKS); do \
 	  echo "=== $$check"; \
-	  $(MAKE) --no-print-directory $$check CHECK_DEF=$(RESULTS)/6_final.def X_NETLIST=$(RESULTS)/6_final.v \
+	  $(MAKE) --no-print-directory $$check CHECK_DEF=$(LAYOUT)/6_final.def X_NETLIST=$(LAYOUT)/6_final.v \
 	    || { status=1; echo "=== $$check failed"; }; \
 	done > $(CHECKS)/own_checks.log 2>&1; \
 	grep '^===' $(CHECKS)/own_checks.log; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# ECO 1: core idle status
+# ----------------------------------------------------------------------------
+# The release layout is built as above and stays as it is. The ECO's RTL and
+# testbench change is a patch, applied to a copy of the sources. The copy is
+# synthesized only as the reference of the equivalence check, and the ECO
+# stage edits the routed release database.
+ECO_PATCHES := eco/core_idle.patch
+ECO         := build/eco
+ECO_SRC     := $(ECO)/src
+ECO_RESULTS := $(BUILD)/results/asap7/csu/eco
+ECO_FLOW     = $(FLOW) FLOW_VARIANT=eco
+
+STAGE_INPUTS_eco_src = $(ECO_PATCHES) design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/macros/*.v tb/cells/*.v))
+STAGE_INPUTS_eco     = flow/eco_core_idle.tcl
+
+.PHONY: eco eco-sources eco-synth eco-bench
+
+$(ECO)/sources.done: $(STAMPS)/eco_src.sum
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	python3 eco/design_json.py design.json $(ECO_SRC) > $(ECO_SRC)/design.json
+	touch $@
+
+eco-sources: $(ECO)/sources.done
+
+$(ECO)/synth/csu.v: $(ECO)/sources.done tools/synth.tcl constraints/csu_func.sdc
+	@mkdir -p $(@D)
+	python3 -c "import json; print('\n'.join(json.load(open('$(ECO_SRC)/design.json'))['files']))" > $(ECO)/synth/files.f
+	$(call run_synthesis,$(ECO)/synth/files.f,$(ECO)/synth)
+
+eco-synth: $(ECO)/synth/csu.v
+
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.gds $(STAMPS)/eco.sum
+	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_core_idle.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -f $@
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_FLOW) do-6_report do-gds
+	$(call run_layout_script,flow/write_def.tcl,DESIGN_DB=$(ECO_RESULTS)/6_final.odb DEF_FILE=$(ECO_RESULTS)/6_final.def)
+
+eco: $(ECO_RESULTS)/6_final.gds $(ECO)/synth/csu.v
+
+# The own checks read the ECO's layout, its patched sources and its sign-off
+# configuration; the one-point drop is among them
+ECO_CHECK_VARS = LAYOUT=$(ECO_RESULTS) CHECKS=build/checks_eco SIGNOFF_CONFIG=signoff/csu_eco.toml \
+                 DESIGN_JSON=$(ECO_SRC)/design.json BENCH_SOURCES=$(CURDIR)/$(ECO_SRC) POWER_PREFIX=eco_ \
+                 ONE_POINT=build/one_point_eco
+
+.PHONY: signoff-run-eco own-checks-eco
+
+signoff-run-eco: eco
+	signoff run signoff/csu_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/csu_eco
+
+own-checks-eco: eco
+	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS) OWN_CHECKS="$(OWN_CHECKS) ir-one-point"
 
 # ----------------------------------------------------------------------------
 # Hand-off views

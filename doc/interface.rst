@@ -145,7 +145,7 @@ wait states, except while the APB domain is in reset. PPROT is ignored.
 Address Name        Type Reset        Function
 ======= =========== ==== ============ ===========================================================
 0x000   ID          RO   0x4353_5501  block identifier
-0x004   STATUS      RO   see 4.2      commit and BIST state
+0x004   STATUS      RO   see 4.2      commit, BIST and core idle state
 0x008   CONTROL     WO   -            bit 0 COMMIT, bit 1 BIST_START; reads as zero
 0x00C   BIST_FAIL   RO   0            per-macro fail flags (see 4.3)
 0x010   GB_X        RW   not reset    guard-band factor gx, FP32 (active default 16384.0)
@@ -177,6 +177,8 @@ Bit   Name        Function
 1     BIST_BUSY   a BIST is in progress, or the handshake is not yet idle
 2     BIST_DONE   BIST_FAIL holds the result of a finished BIST
 3     BIST_PASS   BIST_DONE and no fail flag set
+4     CORE_IDLE   the core holds no work and its ports are open (see 4.5);
+                  release 1.1 on, release 1.0 reads 0
 ===== =========== ===========================================================
 
 After presetn both busy bits read as one until the acknowledge from the
@@ -213,6 +215,77 @@ shadow write while a commit is busy                             PSLVERR
 read of CONTROL                                                 zero, no error
 CONTROL written with zero                                       no effect, no error
 =============================================================== =========
+
+4.5 CORE_IDLE
+-------------
+
+CORE_IDLE tells a power manager when ``clk`` can be stopped without a
+commit. The core keeps an idle flag, a register on ``clk``. The flag is
+set on an edge when, in the cycle before, the core's ports were open
+(the reset synchronizer's port gate high), the commit and BIST state
+machine was idle or was leaving its acknowledge state, and every unit had
+reported empty for 32 cycles in a row. The units are those whose busy
+flags load the unit clock-gate enables: the port input registers and
+intake, classifier, clip engine, reorder, setup pipes and output queue,
+including the output register of the rasterizer port. The flag is cleared
+on the second edge after any unit reports busy, so a transfer accepted on
+``vtx`` or ``tri`` at edge t clears it from edge t+2 on. After the core
+empties on edge u, the flag is set again on edge u+33.
+
+The flag crosses to ``pclk`` through a two-flop synchronizer, and
+CORE_IDLE reads the synchronized flag while COMMIT_BUSY and BIST_BUSY
+both read 0. It reads 0 in every read that returns either busy bit at 1.
+Read data is taken in the setup phase, so a read returns the flag as it
+stood at the ``pclk`` edge one or two edges before its setup phase began.
+A read whose setup phase begins 2 ``pclk`` cycles or more after a change of
+the flag returns the new value.
+
+The bounds below follow from these rules and carry one ``pclk`` cycle of
+margin. At the nominal clocks (``clk`` 0.8333 ns, ``pclk`` 5 ns) the
+bounds are 16.7 ns and 43.3 ns.
+
+==================================================== ====================================================
+Event                                                Reads whose setup phase begins
+==================================================== ====================================================
+transfer accepted on ``vtx`` or ``tri`` at edge t    from t + 2 ``clk`` + 3 ``pclk`` read 0, until at
+                                                     least t + 34 ``clk`` and for as long as the core
+                                                     holds work
+last packet of the last accepted triangle taken on   from t + 34 ``clk`` + 3 ``pclk`` read 1
+``ras`` at edge t, nothing accepted since
+``rst_n`` falls                                      the flag is 0 from the 4th ``clk`` edge (ports close
+                                                     on the 3rd), or earlier if the core held work
+``rst_n`` rises                                      the flag is 0 until the 6th ``clk`` edge (ports open
+                                                     on the 5th) and set on it unless a commit or BIST is
+                                                     pending
+commit or BIST                                       read 0 while COMMIT_BUSY or BIST_BUSY reads 1. The
+                                                     first read that returns both at 0 returns 1, unless a
+                                                     transfer was accepted or ``rst_n`` fell after the
+                                                     ports reopened
+``presetn``                                          the flag and its synchronizer are not reset. Both busy
+                                                     bits read 1 until the handshakes are idle, so
+                                                     CORE_IDLE reads 0 until then and then shows the flag
+==================================================== ====================================================
+
+The second row needs the last accepted triangle to send a packet. A
+stream that ends in triangles that send none (culled, rejected or clipped
+away) shows the same flag once those have left the core, which the ports
+do not show. A vertex write alone leaves the core one edge after it is
+accepted, so the flag is 0 from t+2 to t+34 and every read whose setup
+phase begins in the first row's window returns 0. That window is 11.7 ns
+at the nominal clocks, longer than two back-to-back reads, so a master
+that polls STATUS sees each vertex write. The flag can be set on the edge
+on which a transfer is accepted, after a reset or a commit, and then
+falls two edges later. Such a 1 is within the first row's lag.
+
+A power manager stops offering input on ``vtx`` and ``tri``, waits until
+the last transfer is 2 ``clk`` + 3 ``pclk`` cycles old and the rasterizer
+has taken every packet, and then polls STATUS. It may stop ``clk`` on the
+first read of CORE_IDLE at 1 whose setup phase began that late. An older
+1 can predate the last transfer.
+
+While ``scan_en`` or ``scan_mode`` is high, CORE_IDLE has no meaning. Both
+resets are applied after scan, as for every other register, and the flag
+then reads as after power-up.
 
 5 Resets
 ========
