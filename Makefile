@@ -508,3 +508,35 @@ $(HANDOFF_CHECKS)/netlist.txt: $(HANDOFF)/csu_pg.v
 	@echo "handoff check: netlist with supplies, OpenROAD"
 	@LEF_FILES="$(HANDOFF_LEFS)" NETLIST=$< REPORT=$@ \
 	  openroad -no_init -exit tests/checks/handoff_netlist.tcl > $(@:.txt=.log) 2>&1 || (tail -5 $(@:.txt=.log); rm -f $@)
+
+# ----------------------------------------------------------------------------
+# Throughput and latency at a pipe count
+# ----------------------------------------------------------------------------
+# PIPES is a package parameter, which no parameter override of the top
+# reaches, so the bench is built with a copy of the package that sets it
+PIPES       ?= 3
+BENCH_PIPES := build/bench_pipes$(PIPES)
+BENCH_RUNS  := throughput latency
+
+.PHONY: bench-pipes
+
+bench-pipes:
+	@mkdir -p $(BENCH_PIPES)
+	sed 's/^\( *parameter int PIPES *= *\)[0-9]*;/\1$(PIPES);/' rtl/csu_pkg.sv > $(BENCH_PIPES)/csu_pkg.sv
+	@grep -q '^ *parameter int PIPES = $(PIPES);' $(BENCH_PIPES)/csu_pkg.sv \
+	  || { echo "bench-pipes: PIPES not found in rtl/csu_pkg.sv"; exit 1; }
+	@echo "bench-pipes: build ($(BENCH_PIPES)/build.log)"
+	@$(UNIT_SIM) --timescale 1ns/1ps --top-module csu_tb -Mdir $(BENCH_PIPES) -o bench \
+	  $(BENCH_PIPES)/csu_pkg.sv $(filter-out rtl/csu_pkg.sv,$(RTL_FILES)) tb/macros/*.v tb/cells/*.v \
+	  tb/csu_tb_reset_model.sv tb/csu_tb.sv > $(BENCH_PIPES)/build.log 2>&1 \
+	  || (tail -20 $(BENCH_PIPES)/build.log; exit 1)
+	@status=0; \
+	for run in $(BENCH_RUNS); do \
+	  timeout 3600 $(BENCH_PIPES)/bench +test=$$run > $(BENCH_PIPES)/$$run.log 2>&1; code=$$?; \
+	  grep '^FIGURE' $(BENCH_PIPES)/$$run.log | sed "s/^/$$run: /"; \
+	  if [ $$code -ne 0 ] || grep -q 'BENCH FAIL' $(BENCH_PIPES)/$$run.log \
+	     || ! grep -q '^BENCH PASS' $(BENCH_PIPES)/$$run.log; then \
+	    grep -m 5 'ERROR\|BENCH FAIL' $(BENCH_PIPES)/$$run.log; \
+	    echo "bench-pipes: $$run failed or did not finish (exit $$code, $(BENCH_PIPES)/$$run.log)"; status=1; \
+	  fi; \
+	done; exit $$status
