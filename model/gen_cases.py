@@ -619,6 +619,21 @@ def far_behind_triangle(rng, config):
             return tri
 
 
+def behind_far_triangle(rng, config, position):
+    """A vertex with z <= w < 0 at the given position and two beyond the far
+    plane, each in front of the near plane, with packets."""
+    while True:
+        nx = rng.uniform(-0.8, 0.8)
+        ny = rng.uniform(-0.8, 0.8)
+        behind = vertex_from_ndc(nx, ny, rng.uniform(1.0, 3.0), -rng.uniform(0.5, 4.0))
+        tri = [vertex_from_ndc(nx + rng.uniform(-0.3, 0.3), ny + rng.uniform(-0.3, 0.3),
+                               rng.uniform(1.01, 1.3), rng.uniform(0.5, 4.0)) for _ in range(2)]
+        tri.insert(position, behind)
+        classification, packets, _ = m.process_triangle(tri, config, 0)
+        if classification == m.CLIP and packets:
+            return tri
+
+
 def sized_clip_triangle(rng, config, size):
     """A clipped triangle whose final polygon has the given size and a packet
     for each fanned triangle."""
@@ -647,6 +662,18 @@ def case_clipall():
         stream.fresh(tri)
         if k % 10 == 4:
             stream.fresh(far_behind_triangle(rng, config))
+    return stream
+
+
+# The vertex with z <= w < 0 alone keeps each triangle off the far plane, and
+# it takes each position in turn. With z equal to w the polygon is empty, so
+# that edge of the test gives no packet and is left out.
+def case_farplane():
+    rng = random.Random(113)
+    stream = Stream(rng)
+    config = CLIP_CONFIG
+    for k in range(30):
+        stream.fresh(behind_far_triangle(rng, config, k % 3))
     return stream
 
 
@@ -719,6 +746,9 @@ CASES = (
      "from preloaded slots, twice, the second time behind one more "
      "unclipped triangle so that every packet lands in the other pool "
      "bank."),
+    ("farplane", case_farplane, CLIP_CONFIG, None,
+     "Clipped triangles with one vertex at z <= w < 0, in each position in "
+     "turn, and two beyond the far plane."),
 )
 
 
