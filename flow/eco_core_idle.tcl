@@ -175,10 +175,11 @@ for {set bit 0} {$bit < 5} {incr bit} {
   add_cell AO21x1 eco_run_next_$bit A1 eco_idle_q A2 [lindex $sums $bit] B eco_run_ones Y eco_run_next_$bit
 }
 
-# Flops, named as synthesis names the RTL's registers
+# Flops, named as synthesis names the RTL's registers, with the brackets
+# escaped as the database keeps them
 set core_flops {}
 for {set bit 0} {$bit < 5} {incr bit} {
-  lappend core_flops [add_cell SDFHx1 "$apb.idle_run\[$bit\]\$_DFF_P_" D eco_run_next_$bit QN [lindex $run_q $bit]]
+  lappend core_flops [add_cell SDFHx1 "$apb.idle_run\\\[$bit\\\]\$_DFF_P_" D eco_run_next_$bit QN [lindex $run_q $bit]]
 }
 lappend core_flops [add_cell SDFHx1 "$apb.idle_flag\$_DFF_P_" D eco_flag_next QN eco_idle_flag_qn]
 
