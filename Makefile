@@ -163,7 +163,8 @@ function: $(RESULTS)/6_final.gds
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants,placement,goals -j $(NUM_CORES) --out build/signoff/function
 
 # Every step runs, so that one report shows all that failed
-CI_STEPS = unit check-fixtures place early floorplan-check floorplan-check-fixture route-check route-check-fixture function equivalence
+CI_STEPS = unit check-fixtures place early floorplan-check floorplan-check-fixture route-check route-check-fixture function equivalence \
+           eco-bench
 
 ci:
 	@passed=0; failed=0; \
@@ -465,6 +466,10 @@ ECO_CHECK_VARS = LAYOUT=$(ECO_RESULTS) CHECKS=build/checks_eco SIGNOFF_CONFIG=si
 
 .PHONY: signoff-run-eco own-checks-eco
 
+# The ECO's testbench runs on the patched RTL; its layout runs in make signoff
+eco-bench: $(ECO)/sources.done
+	signoff run signoff/csu_eco.toml --only lock,design,bench -j $(NUM_CORES) --out build/signoff/eco_bench
+
 signoff-run-eco: eco
 	signoff run signoff/csu_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/csu_eco
 
@@ -478,7 +483,8 @@ own-checks-eco: eco
 # starts the flow: 6_final.odb is its only input that make knows of.
 HANDOFF         := build/handoff
 HANDOFF_CHECKS  := $(HANDOFF)/checks
-HANDOFF_DB      := $(RESULTS)/6_final.odb
+HANDOFF_LAYOUT  := $(RESULTS)
+HANDOFF_DB      := $(HANDOFF_LAYOUT)/6_final.odb
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_JOBS    ?= 4
@@ -496,7 +502,11 @@ HANDOFF_LEFS   = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 HANDOFF_LIBS   = SS_LIB_FILES="$(call corner_libs,SS)" TT_LIB_FILES="$(call corner_libs,TT)" \
                  FF_LIB_FILES="$(call corner_libs,FF)" CORNERS="$(HANDOFF_CORNERS)" PLATFORM_DIR=$(PLATFORM_DIR)
 
-.PHONY: handoff handoff-views handoff-check
+.PHONY: handoff handoff-views handoff-check handoff-eco
+
+# The views of the ECO layout (release 1.1)
+handoff-eco: $(ECO_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory handoff HANDOFF=build/handoff_eco HANDOFF_LAYOUT=$(ECO_RESULTS)
 
 handoff:
 	@test -f $(HANDOFF_DB) || { echo "handoff: no routed layout $(HANDOFF_DB)"; exit 1; }
@@ -509,9 +519,9 @@ handoff-views: $(HANDOFF_VIEWS)
 # every corner
 $(HANDOFF)/csu.gds $(HANDOFF)/csu.odb $(HANDOFF)/csu.spef &: $(HANDOFF_DB)
 	@mkdir -p $(HANDOFF)/logs
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/csu.gds
-	cp $(RESULTS)/6_final.odb $(HANDOFF)/csu.odb
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/csu.spef
+	cp $(HANDOFF_LAYOUT)/6_final.gds $(HANDOFF)/csu.gds
+	cp $(HANDOFF_LAYOUT)/6_final.odb $(HANDOFF)/csu.odb
+	cp $(HANDOFF_LAYOUT)/6_final.spef $(HANDOFF)/csu.spef
 
 $(HANDOFF)/csu.def $(HANDOFF)/csu.v $(HANDOFF)/csu_pg.v $(HANDOFF)/csu.lef &: $(HANDOFF)/csu.odb flow/handoff.tcl
 	@echo "handoff: DEF, netlists and abstract ($(HANDOFF)/logs/views.log)"
