@@ -11,7 +11,8 @@ the plan added cases C1 to C6. The tables keep each finding with its
 failing case, its severity, the fix that the design carries, and the test
 or run that covers it. A finding whose test or run has not been done yet
 says so. Section 4 records the review of the clip engine rework, whose
-cases were worked through the RTL and the clip engine's unit test.
+cases were worked through the RTL and the clip engine's unit test, and
+section 5 the review of ECO 1, the core idle status.
 
 2 Findings of the first review
 ==============================
@@ -229,3 +230,61 @@ The message model and the ordering models pass, with every broken variant
 giving its counterexample. The top-level clipstress, workload, latency and
 random runs pass on the reworked RTL, with a largest unclipped latency of
 48 cycles in the clipstress run.
+
+5 Review of ECO 1, the core idle status
+=======================================
+
+The change (STATUS bit 4, CORE_IDLE, in the interface document, section
+4.5) was read against the interface document and the RTL before it was
+written, and each case of the request was worked edge by edge through the
+planned logic: a triangle accepted in the cycle in which the flag is
+sampled, a vertex write alone, each reset alone in mid-traffic, a commit
+and a BIST, scan shift and capture. The findings are listed below. Each
+fault was fixed in the interface text, because the logic already behaved
+as the corrected text states. C17 was found later, by the testbench
+written from the corrected text. The covering runs are those of the
+testbench document, section 3.
+
+===== ============================================================== ======== ============================================================== ==============================================================
+Id    Failing case                                                   Severity Fix                                                            Covering test or run
+===== ============================================================== ======== ============================================================== ==============================================================
+C7    A visible triangle is followed by a culled one. The last       high     The bound to 1 counts from the last packet of the last         idle run, CORE_IDLE part: the random case in three parts that
+      packet leaves at t, but the core empties about 38 cycles                accepted triangle and is promised only when that triangle      end in triangles without packets
+      later, so a read at t + 34 clk + 3 pclk returns 0 where the             sends a packet. A stream that ends in triangles that send none
+      draft stated 1.                                                         is stated to have no bound visible at the ports.
+C8    The flag has been 1 for 40 cycles. A triangle is accepted at t high     The text tells a power manager to act only on a 1 from a read  idle run, CORE_IDLE part: four power manager rounds that stop
+      and a read starts at the next pclk edge: it returns 1, and a            that began 2 clk + 3 pclk after the last transfer.             clk for 1 us
+      manager that follows the draft's note stops clk with the
+      triangle inside.
+C9    A vertex write alone clears the flag from t + 2 to t + 34      medium   The text states the window of a 0 (reads that begin between t  idle run, CORE_IDLE part: 96 lone vertex writes at 12 clk
+      only, not "at least 34 cycles"; a read at the next pclk edge            + 2 clk + 3 pclk and t + 34 clk) and that back-to-back polling positions and 8 pclk phases, polled back to back
+      returns 1.                                                              always falls in it.
+C10   Traffic is offered through an rst_n of 8 cycles. The first     medium   The text states that the flag can be set on the edge of an     reset run, CORE_IDLE part: a vertex offered as rst_n rises, in
+      vertex is taken on the 6th edge after the rise, when the flag           acceptance after a reset or a commit and falls two edges       2 of 8 resets
+      is set, and the flag is 1 for two edges. The draft said it is           later, within the stated lag.
+      not set when a transfer is accepted.
+C11   Mid-traffic, rst_n low for 4 cycles. The draft gave no value   medium   The text states one sampling rule (a read returns the flag as  reset run, CORE_IDLE part: rst_n alone 8 times in mid-traffic
+      for a read in the first pclk cycle after the rise.                      it stood one or two pclk edges before its setup phase) and the and 4 times on a drained block, each with a read at the first
+                                                                              flag's value from the 4th edge after the fall to the 6th edge  pclk edge after the rise
+                                                                              after the rise.
+C12   A commit with no traffic, and rst_n falls after the ports      medium   The commit and BIST rule holds only when no transfer was       commit run, CORE_IDLE part: rst_n of 4 edges in 30 places of a
+      reopen but before COMMIT_BUSY clears. The first read with both          accepted and rst_n did not fall after the ports reopened.      commit
+      busy bits 0 returns 0 where the draft stated 1.
+C13   The bounds are one pclk cycle looser than the logic.           low      Kept, and stated as a margin of one pclk cycle.                every STATUS read of every run is judged against the rules
+C14   Every holder of work and every hand-over between units is      none     No fault.                                                      idle run, CORE_IDLE part: drained streams and bursts with gaps
+      covered by a busy flag (input entries, fetch, classifier                                                                               of 3 to 150 cycles; every STATUS read of every run judged
+      stages, clip contexts and buffer, reorder ring, setup pipe
+      stages, output queue with the rasterizer port's output
+      register and skid).
+C15   Commit and BIST without a reset, and presetn alone: the flag   none     No fault.                                                      commit run, CORE_IDLE part: commits and BISTs on a quiet block
+      rises on the edge on which the acknowledge falls, and the busy                                                                         at four pclk phases and after a stream; reset run: presetn
+      bit clears one register after the synchronized acknowledge, so                                                                         alone
+      the first read with both busy bits 0 returns 1.
+C16   Scan: the new synchronizer keeps the first-stage name that the none     No fault.                                                      not simulated: the own scan check shifts every chain of the
+      chain stitch keeps off chain ends; both resets after scan                                                                              ECO netlist, new flops included, but no run resets the block
+      clear the flag and refill the synchronizer.                                                                                            after scan
+C17   The testbench found that the flag rule (set on edge u + 33     medium   The text states that the copy or test of a commit or BIST      commit run, CORE_IDLE part: a commit right after a stream,
+      after the core empties) and the handshake rule (the first read          counts as the 32 idle cycles, so the handshake rule governs at with ras_ready at 25% and 50%
+      with both busy bits 0 returns 1) disagree when a drain ends             the end of a handshake.
+      fewer than 33 edges before the copy.
+===== ============================================================== ======== ============================================================== ==============================================================

@@ -224,19 +224,26 @@ commit. The core keeps an idle flag, a register on ``clk``. The flag is
 set on an edge when, in the cycle before, the core's ports were open
 (the reset synchronizer's port gate high), the commit and BIST state
 machine was idle or was leaving its acknowledge state, and every unit had
-reported empty for 32 cycles in a row. The units are those whose busy
+reported empty for 32 cycles in a row. A core reset and the copy or test
+of a commit or BIST count as such a run. The units are those whose busy
 flags load the unit clock-gate enables: the port input registers and
 intake, classifier, clip engine, reorder, setup pipes and output queue,
 including the output register of the rasterizer port. The flag is cleared
 on the second edge after any unit reports busy, so a transfer accepted on
 ``vtx`` or ``tri`` at edge t clears it from edge t+2 on. After the core
-empties on edge u, the flag is set again on edge u+33.
+empties on edge u, the flag is set again on edge u+33. A commit or BIST
+drains the core with its ports closed and counts its copy or test as the
+32 idle cycles, so at the end of a handshake the flag is set on the edge
+on which the acknowledge falls, even when the core emptied fewer than 33
+edges before. The handshake rule of the table below then governs.
 
 The flag crosses to ``pclk`` through a two-flop synchronizer, and
 CORE_IDLE reads the synchronized flag while COMMIT_BUSY and BIST_BUSY
 both read 0. It reads 0 in every read that returns either busy bit at 1.
-Read data is taken in the setup phase, so a read returns the flag as it
-stood at the ``pclk`` edge one or two edges before its setup phase began.
+A read's setup phase begins at the rising edge of ``pclk`` that starts
+the cycle with PSEL high and PENABLE low. Read data is taken in the setup
+phase, so a read returns the flag as it stood at the ``pclk`` edge one or
+two edges before its setup phase began.
 A read whose setup phase begins 2 ``pclk`` cycles or more after a change of
 the flag returns the new value.
 
@@ -249,7 +256,7 @@ Event                                                Reads whose setup phase beg
 ==================================================== ====================================================
 transfer accepted on ``vtx`` or ``tri`` at edge t    from t + 2 ``clk`` + 3 ``pclk`` read 0, until at
                                                      least t + 34 ``clk`` and for as long as the core
-                                                     holds work
+                                                     holds work, unless ``rst_n`` falls
 last packet of the last accepted triangle taken on   from t + 34 ``clk`` + 3 ``pclk`` read 1
 ``ras`` at edge t, nothing accepted since
 ``rst_n`` falls                                      the flag is 0 from the 4th ``clk`` edge (ports close
@@ -259,8 +266,8 @@ last packet of the last accepted triangle taken on   from t + 34 ``clk`` + 3 ``p
                                                      pending
 commit or BIST                                       read 0 while COMMIT_BUSY or BIST_BUSY reads 1. The
                                                      first read that returns both at 0 returns 1, unless a
-                                                     transfer was accepted or ``rst_n`` fell after the
-                                                     ports reopened
+                                                     transfer was accepted or the ``rst_n`` pin fell after
+                                                     the ports reopened at the end of the copy or test
 ``presetn``                                          the flag and its synchronizer are not reset. Both busy
                                                      bits read 1 until the handshakes are idle, so
                                                      CORE_IDLE reads 0 until then and then shows the flag
@@ -272,8 +279,10 @@ away) shows the same flag once those have left the core, which the ports
 do not show. A vertex write alone leaves the core one edge after it is
 accepted, so the flag is 0 from t+2 to t+34 and every read whose setup
 phase begins in the first row's window returns 0. That window is 11.7 ns
-at the nominal clocks, longer than two back-to-back reads, so a master
-that polls STATUS sees each vertex write. The flag can be set on the edge
+at the nominal clocks, longer than the 10 ns between the setup phases of
+back-to-back reads, so a master that polls STATUS back to back sees each
+vertex write. A master that leaves an idle cycle between reads can miss
+one. The flag can be set on the edge
 on which a transfer is accepted, after a reset or a commit, and then
 falls two edges later. Such a 1 is within the first row's lag.
 
