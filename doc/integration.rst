@@ -14,10 +14,14 @@ only the supply grid. The figures of this document are given in the
 block's own coordinates, with the origin at the lower-left corner of the
 die in R0.
 
-The hand-off views are built from layout route-final7, the clean build of
-commit 1d7e1c1, whose whole sign-off run with the release bars
-(signoff-release1) ended SIGNOFF PASS. Every figure of this document is
-from that run unless it names another.
+Two releases stand. Release 1.0 is layout route-final7, the clean build
+of commit 1d7e1c1, whose whole sign-off run with the release bars
+(signoff-release1) ended SIGNOFF PASS. Release 1.1 is that layout with
+ECO 1 (route-eco1), which adds the core idle status of section 2.1 and
+changes nothing else that is seen at the ports. Its views are built by
+``make handoff-eco``. Every figure of this document is from
+signoff-release1 unless it names another run; figures that ECO 1 changed
+are given for both releases.
 
 2 Clocks
 ========
@@ -53,6 +57,22 @@ apb_clk     84.7 ps                    50.2 ps
 =========== ========================== ==========================
 
 The tree keeps every register within 30 ps of its clock's mean arrival.
+
+2.1 Stopping the core clock
+---------------------------
+
+From release 1.1, STATUS bit 4 (CORE_IDLE) reads 1 when the core holds no
+work, its ports are open and no commit or BIST is running. The core's
+flag needs 32 idle cycles in a row and crosses to ``pclk`` through a
+two-flop synchronizer, so its lag is 2 ``clk`` + 3 ``pclk`` cycles to 0
+after a transfer and 34 ``clk`` + 3 ``pclk`` cycles to 1 after the last
+packet (16.7 and 43.3 ns at the nominal clocks). A power manager stops
+offering input on ``vtx`` and ``tri``, waits until the last transfer is
+2 ``clk`` + 3 ``pclk`` cycles old and every packet has been taken, and
+then polls STATUS. It may stop ``clk`` on the first read of CORE_IDLE at 1
+whose setup phase began that late. ``pclk`` keeps running, and so does
+the APB port. The rules, including resets, commits and BIST, are in the
+Ganzhou-CSU interface document, section 4.5. Release 1.0 reads bit 4 as 0.
 
 3 Resets
 ========
@@ -304,7 +324,9 @@ below.
 Chains     Clock     Flops                                   Ports
 ========== ========= ======================================= ===================================
 0 to 14    core_clk  2,158 or 2,159 each, 32,378 in all      scan_in[14:0], scan_out[14:0]
-15         apb_clk   295                                     scan_in[15], scan_out[15]
+                     (release 1.1: chain 7 holds 2,165,
+                     32,384 in all)
+15         apb_clk   295 (release 1.1: 297)                  scan_in[15], scan_out[15]
 ========== ========= ======================================= ===================================
 
 Each flop takes the previous flop's inverted output, so the shifted data
@@ -319,6 +341,10 @@ scan_en    0       1       every scan flop takes its scan input, through a
                            buffer tree of its own
 scan_mode  0       1       holds the test enable of every clock gate open
 ========== ======= ======= ==================================================
+
+ECO 1 stitched its six ``clk`` flops into chain 7, ahead of the register
+whose leaf of the tree they share, and its two ``pclk`` flops into chain
+15, so every chain stays in one clock domain.
 
 Only the func and shift modes are constrained. Capture at speed was not
 timed, and no pattern set or fault coverage has been made. The shift of
@@ -365,8 +391,10 @@ descriptor bank 1 and packet bank 1 part 2. BIST_FAIL then reads
 8 Views
 =======
 
-The views are built by ``make handoff`` into build/handoff/, from the
-routed layout and its constraints. They are listed below.
+The views are built by ``make handoff`` into build/handoff/ from the
+release 1.0 layout, and by ``make handoff-eco`` into build/handoff_eco/
+from the release 1.1 layout, each from the routed layout and its
+constraints. They are listed below.
 
 ================================= ==============================================================
 View                              Made from
