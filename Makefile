@@ -470,8 +470,12 @@ ECO_CHECK_VARS = LAYOUT=$(ECO_RESULTS) CHECKS=build/checks_eco SIGNOFF_CONFIG=si
 eco-bench: $(ECO)/sources.done
 	signoff run signoff/csu_eco.toml --only lock,design,bench -j $(NUM_CORES) --out build/signoff/eco_bench
 
+# The release bars judge the record, so the run that first records the
+# ECO's figures takes ECO_SIGNOFF_FLAGS=--record instead
+ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+
 signoff-run-eco: eco
-	signoff run signoff/csu_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/csu_eco
+	signoff run signoff/csu_eco.toml -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_FLAGS) --out build/signoff/csu_eco
 
 own-checks-eco: eco
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS) OWN_CHECKS="$(OWN_CHECKS) ir-one-point"
