@@ -457,3 +457,21 @@ b79bbcc  Clip engine rework: an entry unit forms the  The clip unit test's stres
          register leaves, and the output register     route-final5 in runs/).
          holds through a select.
 ======== ============================================ =============================================
+
+After release 1.0 a change is made as an ECO. The frozen RTL and scripts
+stay as they are, so that ``make`` rebuilds the release database exactly.
+The RTL and testbench change is a patch in eco/, which make applies to a
+copy of the sources. The copy is synthesized only as the reference of the
+equivalence check. The ECO is a scripted stage on the routed release
+database, and it has a sign-off configuration of its own with the same
+limits, a [frozen] table whose start is the release database, and its
+own targets. The ECOs are given in the table below.
+
+======== ============================================ =============================================
+Commit   Change                                       Reason
+======== ============================================ =============================================
+48e6191  ECO 1: STATUS bit 4, CORE_IDLE (interface    The GPU's power manager must know when the
+         document, section 4.5), from the units'      core clock can be stopped without a commit.
+         busy flags through a 32-cycle idle run, an   Reviewed before it was written (design
+         idle flag and a two-flop synchronizer.       review record, section 5).
+======== ============================================ =============================================
