@@ -383,7 +383,7 @@ ir-one-point: $(LAYOUT)/6_final.gds
 # one after the other; -k runs the own checks even where the run fails. The own checks are logged
 # to build/checks/own_checks.log. SIGNOFF_FLAGS=--release applies the
 # release bars.
-SIGNOFF_JOBS ?= 3
+SIGNOFF_JOBS ?= 4
 OWN_CHECKS    = check-x check-idle-sram check-slvt check-scan check-bist-netlist check-clock-slew clock-report \
                 power-ratios check-fixtures
 SIGNOFF_FLAGS ?=
@@ -391,11 +391,14 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff-run own-checks ir-one-point
 
 # make signoff builds the release layout and the ECO on it, runs the whole
-# sign-off of both side by side, and then the own checks on the ECO layout
+# sign-off of the ECO, and then that of the release layout beside the own
+# checks on the ECO layout. Two whole runs side by side at two jobs each
+# ran out of the machine's 47 GB (the ECO run's own process was killed at
+# 14 GB), so they run one after the other.
 signoff: $(RESULTS)/6_final.gds eco
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-run signoff-run-eco || status=1; \
-	$(MAKE) --no-print-directory own-checks-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-run-eco || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-run own-checks-eco SIGNOFF_JOBS=2 || status=1; \
 	exit $$status
 
 signoff-run:
