@@ -29,3 +29,33 @@ csu,synth_cells,145834
 csu,timed_endpoints,138346
 csu,unclipped_tri_per_kcycle_at_three_pipes,1000
 csu,wire_length_um,1.25608e+06
+csu_eco,bench_clip_cycles_per_vertex,15
+csu_eco,bench_clip_cycles_per_vertex_stress,1.8799
+csu_eco,bench_cycles,6532
+csu_eco,bench_fullload_tri_per_kcycle,310
+csu_eco,bench_idle_cycles,4000
+csu_eco,bench_idle_end_ns,3424.98
+csu_eco,bench_idle_start_ns,92.984
+csu_eco,bench_partial_arrival_per_kcycle,111.1
+csu_eco,bench_partial_end_ns,4745.19
+csu_eco,bench_partial_start_ns,276.14
+csu_eco,bench_partial_tri_per_kcycle,112.008
+csu_eco,bench_pipes,1
+csu_eco,bench_unclipped_latency_cycles,48
+csu_eco,bench_unclipped_tri_per_kcycle,333.333
+csu_eco,bench_workload_end_ns,5716.46
+csu_eco,bench_workload_start_ns,276.14
+csu_eco,cell_area_um2,27878.6
+csu_eco,core_area_um2,58378.3
+csu_eco,die_area_um2,60529.2
+csu_eco,excepted_endpoints,1020
+csu_eco,exceptions,16
+csu_eco,hold_slack_ns,0.013667
+csu_eco,max_delays_ns,1.23333
+csu_eco,period_ns,0.83333
+csu_eco,power_mw,238.62
+csu_eco,setup_slack_ns,0.008033
+csu_eco,synth_cells,151271
+csu_eco,timed_endpoints,138378
+csu_eco,unclipped_tri_per_kcycle_at_three_pipes,1000
+csu_eco,wire_length_um,1.2614e+06
