@@ -4,9 +4,10 @@ Hand-off views of route-eco1
 
 ``make handoff-eco`` built every view from the routed database of
 route-eco1, the release 1.1 layout (release 1.0's route-final7 with ECO 1),
-at three jobs in 9 min 39 s, and its 44 checks passed. The run was made
-at commit 4f76d29's layout inputs (run handoff-eco1). No view is
-committed; they are rebuilt under build/handoff_eco.
+in a clean clone of commit 376b10b at three jobs in 8 min 20 s, and its
+44 checks passed (run handoff-eco1). An earlier build on the layout
+before the ECO's flop names were escaped gave the same figures. No view
+is committed; they are rebuilt under build/handoff_eco.
 
 1 Views
 =======

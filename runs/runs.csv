@@ -43,3 +43,9 @@ route-final7,25c6c8b,route,6.4,0.0,13.8,0,0,58378,route-final6 with the clock pa
 handoff-final7,25c6c8b,route,6.4,,13.8,0,0,58378,make handoff on route-final7: 44 checks passed in 9 min 15 s
 signoff-release1,1d7e1c1,route,9.1,0,13.7,0,0,58378,make signoff SIGNOFF_FLAGS=--release from a clean clone on route-final7: SIGNOFF PASS (29 passed) with the record judged; 238.6 mW; pad drop VDD 1.32% VSS 1.47%; own idle check failed on the final netlist (gate cells resized)
 own-release1,6ced91b,route,,,,,,58378,make own-checks on route-final7 after the idle check fix: every own check passes; partial 43.0% and idle 3.7% of 78.8 mW standard-cell full load
+bench-pipes3,abab350,rtl,,,,,,,make bench-pipes PIPES=3 on the RTL: 1000 unclipped triangles per kcycle measured; latency 39 (throughput run) and 42 (latency run)
+route-eco1,376b10b,route,9.3,,13.8,0,0,58378,make eco on route-final7: 45 cells into fill (8 scan flops and 37 gates); 0 release cells moved or resized; 78 nets routed by the stage; router 0 violations
+signoff-eco1,376b10b,route,8.0,0,13.7,0,0,58378,make signoff-run-eco ECO_SIGNOFF_FLAGS=--record in a clean clone: SIGNOFF PASS csu_eco (29 passed); frozen 0 changes but the 8 new sinks; 45 cells added; 100 nets rerouted; 238.6 mW; pad drop VDD 1.32% VSS 1.47%
+own-eco1,376b10b,route,,,,,,58378,make own-checks-eco on route-eco1: every own check passes; one point a bump VDD 2.16% VSS 2.37%; partial 43.0% idle 3.7% of 78.8 mW
+handoff-eco1,376b10b,route,6.4,,13.8,0,0,58378,make handoff-eco on route-eco1: 44 checks passed in 8 min 20 s
+signoff-base-part,93b8334,route,,,,,,58378,whole run of the release layout with the farplane case: 23 checks passed; stopped before drc routing mutants gatesim goals record to free memory for the ECO run
