@@ -8,6 +8,7 @@ NUM_CORES := 4
 export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
+include tools/recovery.mk
 
 BUILD   := build/flow
 RESULTS := $(BUILD)/results/asap7/csu/base
@@ -162,9 +163,10 @@ unit:
 function: $(RESULTS)/6_final.gds
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants,placement,goals -j $(NUM_CORES) --out build/signoff/function
 
-# Every step runs, so that one report shows all that failed
-CI_STEPS = unit check-fixtures place early floorplan-check floorplan-check-fixture route-check route-check-fixture function equivalence \
-           eco-bench
+# Every step runs, so that one report shows all that failed. CI builds the
+# newest release, 1.2; the frozen releases are rebuilt by make signoff.
+CI_STEPS = unit check-fixtures recovery-place recovery-early recovery-floorplan-check floorplan-check-fixture \
+           recovery-route-check route-check-fixture recovery-equivalence recovery-bench
 
 ci:
 	@passed=0; failed=0; \
@@ -217,7 +219,8 @@ MODE_SDC   = func=constraints/csu_func.sdc shift=constraints/csu_shift.sdc
 FIXTURES   = tests/fixtures/checks
 EXPECT     = tests/checks/expect.sh
 
-.PHONY: check-x check-idle-sram check-slvt check-scan check-bist-netlist check-clock-slew check-fixtures power-ratios
+.PHONY: check-x check-idle-sram check-slvt check-scan check-bist-netlist check-clock-slew check-fixtures power-ratios \
+        check-hold-buffers
 
 check-x:
 	status=0; tools/checks/x_check.sh rtl $(CHECKS)/x_rtl $(RTL_FILES) || status=1; \
@@ -257,6 +260,14 @@ check-bist-netlist:
 	  tools/checks/bench_netlist.sh $(CHECKS)/fixtures/bist_netlist $(X_NETLIST) +test=bist '+sram_fault=g_desc[2]' \
 	  || status=1; exit $$status
 
+# Hold buffers of the routed layout, by the names that the repair gives them
+HOLD_LIMIT ?= 7000
+
+check-hold-buffers:
+	@mkdir -p $(CHECKS)
+	set -o pipefail; python3 tests/checks/cell_census.py $(LAYOUT)/6_final.def --hold-limit $(HOLD_LIMIT) \
+	  | tee $(CHECKS)/cell_census.txt
+
 check-clock-slew:
 	tests/checks/clock_slew.sh $(CHECKS)/clock_slew $(CHECK_DEF) $(MODE_SDC)
 
@@ -274,7 +285,7 @@ power-ratios:
 	$(foreach load,$(POWER_LOADS),rm -rf $(call POWER_OUT,$(load)); \
 	  $(SIGNOFF) --only power $(POWER_ARGS_$(load)) -j 2 --out $(call POWER_OUT,$(load)) || status=1; ) \
 	python3 tests/checks/power_ratios.py $(foreach load,$(POWER_LOADS),$(call POWER_OUT,$(load))/report.json) \
-	  > $(CHECKS)/power_ratios.txt || status=1; \
+	  $(POWER_RATIO_ARGS) > $(CHECKS)/power_ratios.txt || status=1; \
 	cat $(CHECKS)/power_ratios.txt; exit $$status
 
 check-fixtures:
@@ -314,6 +325,10 @@ check-fixtures:
 	  python3 tests/checks/power_ratios.py $(addprefix $(FIXTURES)/power/,full.json partial.json idle_over.json)
 	$(EXPECT) 1 $(CHECKS)/fixtures/power_figure.log -p '^POWER RATIOS FAIL: partial report .* has no figure macro_power_mw' -- \
 	  python3 tests/checks/power_ratios.py $(addprefix $(FIXTURES)/power/,full.json partial_no_macro.json idle.json)
+	$(EXPECT) 1 $(CHECKS)/fixtures/power_full.log -p '^POWER RATIOS FAIL: full-load standard-cell power is 70.0 mW, over 60.0 mW' -- \
+	  python3 tests/checks/power_ratios.py $(addprefix $(FIXTURES)/power/,full.json partial.json idle.json) --full-limit-mw 60
+	$(EXPECT) 1 $(CHECKS)/fixtures/hold_buffers.log -p '^HOLD BUFFERS FAIL: 3 hold buffers \(limit 2\)' -- \
+	  python3 tests/checks/cell_census.py $(FIXTURES)/hold_buffers.def --hold-limit 2
 	$(EXPECT) 1 $(CHECKS)/fixtures/power_layouts.log -p '^POWER RATIOS FAIL: the idle and full reports .* of build/flow/.*/6_final.def' -- \
 	  python3 tests/checks/power_ratios.py $(addprefix $(FIXTURES)/power/,full.json partial.json idle_other_layout.json)
 
@@ -388,17 +403,27 @@ OWN_CHECKS    = check-x check-idle-sram check-slvt check-scan check-bist-netlist
                 power-ratios check-fixtures
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff-run own-checks ir-one-point
+.PHONY: signoff-run own-checks ir-one-point signoff-1.2 signoff-1.1 signoff-1.0
 
-# make signoff builds the release layout and the ECO on it, runs the whole
-# sign-off of the ECO, and then that of the release layout beside the own
-# checks on the ECO layout. Two whole runs side by side at two jobs each
-# ran out of the machine's 47 GB (the ECO run's own process was killed at
-# 14 GB), so they run one after the other.
-signoff: $(RESULTS)/6_final.gds eco
+# make signoff signs off one release: its layout (release 1.2 also needs
+# the ECO layout, whose DEF its frozen table starts from), its whole
+# sign-off run and then every own check on that layout. Two whole runs do
+# not fit in the machine's 47 GB side by side (the ECO run's own process
+# was killed at 14 GB), so releases are signed off one at a time.
+RELEASE ?= 1.2
+
+signoff: signoff-$(RELEASE)
+
+signoff-1.1: eco
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run-eco || status=1; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-run own-checks-eco SIGNOFF_JOBS=2 || status=1; \
+	$(MAKE) --no-print-directory own-checks-eco || status=1; \
+	exit $$status
+
+signoff-1.0: $(RESULTS)/6_final.gds
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory own-checks LAYOUT=$(RESULTS) || status=1; \
 	exit $$status
 
 signoff-run:
@@ -484,13 +509,142 @@ own-checks-eco: eco
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS) OWN_CHECKS="$(OWN_CHECKS) ir-one-point"
 
 # ----------------------------------------------------------------------------
+# Release 1.2: power and area recovery
+# ----------------------------------------------------------------------------
+# A second implementation of release 1.1's RTL (the ECO's patched source
+# copy, synthesized as above) with the settings and hooks of flow/recovery.
+# Release 1.0 and 1.1 are built as before and stay as they are.
+RECOVERY         := $(BUILD)/results/asap7/csu/recovery
+RECOVERY_SYNTH   := build/recovery/synth
+RECOVERY_REPORTS := $(BUILD)/reports/asap7/csu/recovery
+RECOVERY_FLOW     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                      DESIGN_CONFIG=$(CURDIR)/flow/recovery/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
+                      NUM_CORES=$(NUM_CORES) $(LAYOUT_FLOW_VARS) \
+                      DONT_USE_CELLS='$(RECOVERY_DONT_USE)' \
+                      -o $(CURDIR)/$(RECOVERY)/1_2_yosys.v -o $(CURDIR)/$(RECOVERY)/1_2_yosys.sdc
+RECOVERY_KEEP     = $(foreach file,$(1),-o $(CURDIR)/$(RECOVERY)/$(file).odb -o $(CURDIR)/$(RECOVERY)/$(file).sdc)
+
+STAGE_INPUTS_recovery_floorplan = $(STAGE_INPUTS_floorplan) flow/recovery/config.mk
+STAGE_INPUTS_recovery_place     = $(STAGE_INPUTS_place)
+STAGE_INPUTS_recovery_cts       = $(STAGE_INPUTS_cts) flow/recovery/post_cts.tcl flow/recovery/scan_order.tcl \
+                                  flow/recovery/hold_classes.tcl tools/hold_policy.tcl
+STAGE_INPUTS_recovery_route     = $(STAGE_INPUTS_route) flow/recovery/route_eco.tcl tools/hold_policy.tcl
+
+.PHONY: recovery-synth recovery-place recovery-cts recovery-route recovery
+
+$(RECOVERY_SYNTH)/csu.v: $(ECO)/sources.done tools/synth_recovery.tcl constraints/csu_func.sdc
+	@mkdir -p $(@D)
+	python3 -c "import json; print('\n'.join(json.load(open('$(ECO_SRC)/design.json'))['files']))" > $(@D)/files.f
+	$(call run_recovery_synthesis,$(@D)/files.f,$(@D))
+	@cat $(@D)/vt_mix.txt
+
+$(RECOVERY)/1_2_yosys.v: $(RECOVERY_SYNTH)/csu.v
+	@mkdir -p $(@D)
+	cp $< $@
+	cp $(SYNTH_SDC) $(RECOVERY)/1_2_yosys.sdc
+
+$(RECOVERY)/2_floorplan.odb: $(RECOVERY)/1_2_yosys.v $(STAMPS)/recovery_floorplan.sum
+	rm -f $(RECOVERY)/1_synth.* $(RECOVERY)/[2-6]_*
+	$(RECOVERY_FLOW) floorplan
+
+$(RECOVERY)/3_place.odb: $(RECOVERY)/2_floorplan.odb $(STAMPS)/recovery_place.sum
+	rm -f $(RECOVERY)/[3-6]_*
+	$(RECOVERY_FLOW) $(call RECOVERY_KEEP,2_floorplan) place
+	$(RECOVERY_FLOW) $(call RECOVERY_KEEP,2_floorplan) place_repair_timing
+	cp $(RECOVERY)/3_6_place_repair_timing.odb $(RECOVERY)/3_place.odb
+
+$(RECOVERY)/4_cts.odb: $(RECOVERY)/3_place.odb $(STAMPS)/recovery_cts.sum
+	rm -f $(RECOVERY)/[4-6]_*
+	$(RECOVERY_FLOW) $(call RECOVERY_KEEP,2_floorplan 3_place) cts
+
+$(RECOVERY)/5_route.odb: $(RECOVERY)/4_cts.odb $(STAMPS)/recovery_route.sum
+	rm -f $(RECOVERY)/[5-6]_*
+	$(RECOVERY_FLOW) $(call RECOVERY_KEEP,2_floorplan 3_place 4_cts) route
+
+$(RECOVERY)/6_final.gds: $(RECOVERY)/5_route.odb
+	$(RECOVERY_FLOW) $(call RECOVERY_KEEP,2_floorplan 3_place 4_cts 5_route) finish
+	$(call run_layout_script,flow/write_def.tcl,DESIGN_DB=$(RECOVERY)/6_final.odb DEF_FILE=$(RECOVERY)/6_final.def)
+
+# Checks of the release 1.2 layout, as those of release 1.0 above
+RECOVERY_CONFIG     := signoff/csu_recovery.toml
+RECOVERY_PLACED_DEF := $(BUILD)/recovery_placed.def
+RECOVERY_ROUTE      := $(BUILD)/recovery_route_report.txt
+RECOVERY_EQUIV      := $(BUILD)/recovery_equivalence
+
+.PHONY: recovery-early recovery-floorplan-check recovery-route-check recovery-equivalence recovery-bench
+
+$(RECOVERY_PLACED_DEF): $(RECOVERY)/3_place.odb
+	$(call run_layout_script,flow/write_def.tcl,DESIGN_DB=$< DEF_FILE=$@)
+
+recovery-early: $(RECOVERY_PLACED_DEF)
+	signoff run $(RECOVERY_CONFIG) --early $(RECOVERY_PLACED_DEF) -j $(NUM_CORES) --out build/signoff/recovery_early
+
+recovery-floorplan-check: $(RECOVERY_PLACED_DEF)
+	python3 tests/floorplan_check.py --def $(RECOVERY_PLACED_DEF) --config flow/config.mk \
+	  --synth-report $(RECOVERY_SYNTH)/cell_area.txt
+
+$(RECOVERY_ROUTE): $(RECOVERY)/6_final.gds
+	$(call run_layout_script,flow/route_report.tcl,FLOW_HOME=$(FLOW_HOME) DESIGN_DB=$(RECOVERY)/6_final.odb \
+	  DESIGN_SDC=$(CURDIR)/constraints/csu_func.sdc DESIGN_SPEF=$(RECOVERY)/6_final.spef REPORT=$@ \
+	  SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)")
+
+recovery-route-check: $(RECOVERY_ROUTE)
+	python3 tests/route_check.py --drc $(RECOVERY_REPORTS)/5_route_drc.rpt --report $(RECOVERY_ROUTE)
+
+# The last netlist against the patched RTL
+recovery-equivalence: $(RECOVERY)/6_final.gds $(RECOVERY_SYNTH)/csu.v
+	rm -rf $(RECOVERY_EQUIV) && mkdir -p $(RECOVERY_EQUIV)/reference $(RECOVERY_EQUIV)/netlist
+	cp -r $(RECOVERY_SYNTH)/stages $(RECOVERY_EQUIV)/stages
+	$(call write_reference,$(RECOVERY_SYNTH)/files.f,$(RECOVERY_EQUIV)/reference/csu_ref.v)
+	$(call run_layout_script,tools/eq_netlist.tcl,DESIGN_DB=$(RECOVERY)/6_final.odb NETLIST=$(RECOVERY_EQUIV)/netlist/csu_placed.v)
+	$(call write_equivalence_job,$(RECOVERY_EQUIV),csu_placed.v)
+	$(call run_equivalence,$(RECOVERY_EQUIV))
+
+recovery-bench: $(ECO)/sources.done
+	signoff run $(RECOVERY_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out build/signoff/recovery_bench
+
+# The whole run of release 1.2 applies the release bars; its figures were
+# recorded by short runs beforehand (runs/signoff.csv)
+RECOVERY_SIGNOFF_FLAGS ?= --release
+RECOVERY_CHECK_VARS = LAYOUT=$(RECOVERY) CHECKS=build/checks_recovery SIGNOFF_CONFIG=$(RECOVERY_CONFIG) \
+                      DESIGN_JSON=$(ECO_SRC)/design.json BENCH_SOURCES=$(CURDIR)/$(ECO_SRC) POWER_PREFIX=recovery_ \
+                      ONE_POINT=build/one_point_recovery POWER_RATIO_ARGS='--full-limit-mw 70.9' HOLD_LIMIT=7000
+
+.PHONY: signoff-run-recovery own-checks-recovery
+
+signoff-1.2: $(RECOVERY)/6_final.gds eco
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run-recovery || status=1; \
+	$(MAKE) --no-print-directory own-checks-recovery || status=1; \
+	exit $$status
+
+signoff-run-recovery: $(RECOVERY)/6_final.gds eco
+	signoff run $(RECOVERY_CONFIG) -j $(SIGNOFF_JOBS) $(RECOVERY_SIGNOFF_FLAGS) --out build/signoff/csu_recovery
+
+own-checks-recovery: $(RECOVERY)/6_final.gds eco
+	$(MAKE) --no-print-directory own-checks $(RECOVERY_CHECK_VARS) OWN_CHECKS="$(OWN_CHECKS) ir-one-point check-hold-buffers"
+
+recovery-synth: $(RECOVERY)/1_2_yosys.v
+recovery-place: $(RECOVERY)/3_place.odb
+recovery-cts:   $(RECOVERY)/4_cts.odb
+recovery-route: $(RECOVERY)/5_route.odb
+recovery:       $(RECOVERY)/6_final.gds
+
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 # Every view comes from the routed layout as it stands, so the hand-off never
 # starts the flow: 6_final.odb is its only input that make knows of.
-HANDOFF         := build/handoff
+HANDOFF_DIR_1.2    := build/handoff
+HANDOFF_DIR_1.1    := build/handoff_eco
+HANDOFF_DIR_1.0    := build/handoff_release10
+HANDOFF_LAYOUT_1.2 := $(RECOVERY)
+HANDOFF_LAYOUT_1.1 := $(ECO_RESULTS)
+HANDOFF_LAYOUT_1.0 := $(RESULTS)
+HANDOFF         := $(HANDOFF_DIR_$(RELEASE))
 HANDOFF_CHECKS  := $(HANDOFF)/checks
-HANDOFF_LAYOUT  := $(RESULTS)
+HANDOFF_LAYOUT  := $(HANDOFF_LAYOUT_$(RELEASE))
 HANDOFF_DB      := $(HANDOFF_LAYOUT)/6_final.odb
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := ss tt ff

@@ -68,6 +68,7 @@ def main():
     parser.add_argument("idle", help="report.json of the idle power run")
     parser.add_argument("--partial-limit", type=float, default=45.0, help="percent of full-load standard-cell power")
     parser.add_argument("--idle-limit", type=float, default=15.0, help="percent of full-load standard-cell power")
+    parser.add_argument("--full-limit-mw", type=float, help="ceiling of full-load standard-cell power, in mW")
     arguments = parser.parse_args()
 
     paths  = dict(zip(RUNS, (arguments.full, arguments.partial, arguments.idle)))
@@ -113,6 +114,8 @@ def main():
     print("cells = total - macro - pad; each run's window is its own workload_ns")
 
     # verdict
+    if arguments.full_limit_mw is not None and full > arguments.full_limit_mw:
+        over.append(f"full-load standard-cell power is {full:.1f} mW, over {arguments.full_limit_mw:.1f} mW")
     if over:
         for text in over:
             print(f"POWER RATIOS FAIL: {text}")
@@ -120,6 +123,8 @@ def main():
     print(f"POWER RATIOS PASS: partial {100.0 * runs['partial']['cells_mw'] / full:.1f}% "
           f"(limit {arguments.partial_limit:.1f}%), idle {100.0 * runs['idle']['cells_mw'] / full:.1f}% "
           f"(limit {arguments.idle_limit:.1f}%) of full-load standard-cell power")
+    if arguments.full_limit_mw is not None:
+        print(f"POWER RATIOS PASS: full-load standard-cell power {full:.1f} mW (limit {arguments.full_limit_mw:.1f} mW)")
     return 0
 
 

@@ -1,0 +1,33 @@
+# ============================================================================
+# config.mk : layout settings of csu release 1.2, power and area recovery
+# ============================================================================
+
+# Release 1.1's settings, with the changes below
+include $(dir $(lastword $(MAKEFILE_LIST)))../config.mk
+
+RECOVERY_DIR := $(FLOW_DIR)/recovery
+export RECOVERY_DIR
+
+export FLOW_VARIANT        = recovery
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/../recovery/synth/csu.v
+export VERILOG_FILES       = $(SYNTH_NETLIST_FILES)
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The chains are put in clock-leaf order before the hold repair
+export POST_CTS_TCL = $(RECOVERY_DIR)/post_cts.tcl
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Derived in the recovery record: release 1.1 kept 15 ps on top of the
+# constraints' 8 ps hold uncertainty after the tree and 8 ps on the routed
+# layout, where its flow and sign-off read hold within 0.1 ps of each other
+export HOLD_SLACK_MARGIN = 5
+export ECO_HOLD_MARGIN   = 3
+
+# Hold repair mends the ends that miss the margin and pads no others
+export HOLD_POLICY_TCL       = $(PROJECT_DIR)/tools/hold_policy.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(HOLD_POLICY_TCL)
+export POST_DETAIL_ROUTE_TCL = $(RECOVERY_DIR)/route_eco.tcl
