@@ -528,7 +528,8 @@ STAGE_INPUTS_recovery_floorplan = $(STAGE_INPUTS_floorplan) flow/recovery/config
 STAGE_INPUTS_recovery_place     = $(STAGE_INPUTS_place)
 STAGE_INPUTS_recovery_cts       = $(STAGE_INPUTS_cts) flow/recovery/post_cts.tcl flow/recovery/scan_order.tcl \
                                   flow/recovery/hold_classes.tcl tools/hold_policy.tcl
-STAGE_INPUTS_recovery_route     = $(STAGE_INPUTS_route) flow/recovery/route_eco.tcl tools/hold_policy.tcl
+STAGE_INPUTS_recovery_route     = $(STAGE_INPUTS_route) flow/recovery/route_eco.tcl flow/recovery/vt_swap.tcl \
+                                  tools/hold_policy.tcl
 
 .PHONY: recovery-synth recovery-place recovery-cts recovery-route recovery
 

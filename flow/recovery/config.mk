@@ -31,3 +31,12 @@ export ECO_HOLD_MARGIN   = 3
 export HOLD_POLICY_TCL       = $(PROJECT_DIR)/tools/hold_policy.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(HOLD_POLICY_TCL)
 export POST_DETAIL_ROUTE_TCL = $(RECOVERY_DIR)/route_eco.tcl
+
+# ----------------------------------------------------------------------------
+# Threshold swaps on the routed layout
+# ----------------------------------------------------------------------------
+# Cells with slack to spare move to a slower flavour: from, to, least slack
+# in ps. The swaps keep setup at the margin or at the slack that they found,
+# whichever is less.
+export VT_SWAP_MARGIN = 5
+export VT_SWAP_STEPS  = SL R 150 SL L 60 L R 100 SL L 30 L R 50 SL L 15

@@ -1,6 +1,7 @@
 # ============================================================================
-# route_eco.tcl : release 1.1's repair on the routed layout
+# route_eco.tcl : routed-layout repair, then threshold swaps
 # ============================================================================
 
 source $::env(HOLD_POLICY_TCL)
 source $::env(FLOW_DIR)/eco.tcl
+source $::env(RECOVERY_DIR)/vt_swap.tcl
