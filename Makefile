@@ -327,7 +327,7 @@ check-fixtures:
 	  python3 tests/checks/power_ratios.py $(addprefix $(FIXTURES)/power/,full.json partial_no_macro.json idle.json)
 	$(EXPECT) 1 $(CHECKS)/fixtures/power_full.log -p '^POWER RATIOS FAIL: full-load standard-cell power is 70.0 mW, over 60.0 mW' -- \
 	  python3 tests/checks/power_ratios.py $(addprefix $(FIXTURES)/power/,full.json partial.json idle.json) --full-limit-mw 60
-	$(EXPECT) 1 $(CHECKS)/fixtures/hold_buffers.log -p '^HOLD BUFFERS FAIL: 3 hold buffers \(limit 2\)' -- \
+	$(EXPECT) 1 $(CHECKS)/fixtures/hold_buffers.log -p '^HOLD BUFFERS FAIL: 3 hold buffers .limit 2.' -- \
 	  python3 tests/checks/cell_census.py $(FIXTURES)/hold_buffers.def --hold-limit 2
 	$(EXPECT) 1 $(CHECKS)/fixtures/power_layouts.log -p '^POWER RATIOS FAIL: the idle and full reports .* of build/flow/.*/6_final.def' -- \
 	  python3 tests/checks/power_ratios.py $(addprefix $(FIXTURES)/power/,full.json partial.json idle_other_layout.json)
