@@ -49,3 +49,11 @@ signoff-eco1,376b10b,route,8.0,0,13.7,0,0,58378,make signoff-run-eco ECO_SIGNOFF
 own-eco1,376b10b,route,,,,,,58378,make own-checks-eco on route-eco1: every own check passes; one point a bump VDD 2.16% VSS 2.37%; partial 43.0% idle 3.7% of 78.8 mW
 handoff-eco1,376b10b,route,6.4,,13.8,0,0,58378,make handoff-eco on route-eco1: 44 checks passed in 8 min 20 s
 signoff-base-part,93b8334,route,,,,,,58378,whole run of the release layout with the farplane case: 23 checks passed; stopped before drc routing mutants gatesim goals record to free memory for the ECO run
+breakdown-eco1,59b7d5f,route,,,,,,58378,power of route-eco1 by function and unit from the release run's instance table; cells by function; hold buffers by path class; clock trees at SS and FF (runs/breakdown_release11.rst)
+route-rec1,uncommitted,route,11.4,,10.0,0,0,58378,release 1.2 flow first try: release synthesis script on the patched RTL; chains in clock-leaf order; hold margin 5 ps; 26625 um2; 7415 hold buffers; 75.9 mW in cells
+route-rec2,uncommitted,route,6.6,,9.9,0,0,58378,xp cells free in synthesis and layout; 24694 um2; 7554 hold buffers (4643 at global route by padding)
+route-rec3,uncommitted,route,9.1,,3.1,0,0,58378,the flow of commit 8bfacc2: hold repair mends misses only; routed hold margin 3 ps; 24524 um2; 1393 hold buffers; SLVT 35.2%; 70.2 mW in cells
+route-rec4,uncommitted,route,-1.1,,2.4,0,0,58378,threshold swaps with registers: stage timer +5.0 ps but fresh timing -1.1 ps at an output port (register mean moved); rejected
+route-rel12,9135402,route,5.0,0,3.1,0,0,58378,release 1.2 layout in a clean clone: threshold swaps with clock network and registers kept; 24524 um2; 1393 hold buffers; SLVT 24.2%; DEF sha256 8e62e8bd; base and ECO DEFs equal to those of 59b7d5f
+ci12,9135402,route,5.0,0,3.1,0,0,58378,.ci/run from a clean clone with an empty HOME: 9 of 10 steps passed in 21 min 28 s; check-fixtures failed on the hold-buffer case's pattern (mended in 526a925); recovery DEF equal to route-rel12's; equivalence EQUIVALENT
+signoff-eco1-release,59b7d5f,route,8.0,0,13.7,0,0,58378,make signoff-run-eco ECO_SIGNOFF_FLAGS=--release in a clean clone: SIGNOFF PASS csu_eco (30 passed; antenna rebuilt levels faults not applicable); record 32 of 32 within 2%; 1 h 51 min at four jobs
