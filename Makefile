@@ -524,14 +524,14 @@ RECOVERY_FLOW     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                       -o $(CURDIR)/$(RECOVERY)/1_2_yosys.v -o $(CURDIR)/$(RECOVERY)/1_2_yosys.sdc
 RECOVERY_KEEP     = $(foreach file,$(1),-o $(CURDIR)/$(RECOVERY)/$(file).odb -o $(CURDIR)/$(RECOVERY)/$(file).sdc)
 
-STAGE_INPUTS_recovery_floorplan = $(STAGE_INPUTS_floorplan) flow/recovery/config.mk
+STAGE_INPUTS_recovery_floorplan = $(STAGE_INPUTS_floorplan) flow/recovery/config.mk flow/recovery/pins_release11.tcl
 STAGE_INPUTS_recovery_place     = $(STAGE_INPUTS_place)
 STAGE_INPUTS_recovery_cts       = $(STAGE_INPUTS_cts) flow/recovery/post_cts.tcl flow/recovery/scan_order.tcl \
                                   flow/recovery/hold_classes.tcl tools/hold_policy.tcl
 STAGE_INPUTS_recovery_route     = $(STAGE_INPUTS_route) flow/recovery/route_eco.tcl flow/recovery/vt_swap.tcl \
                                   tools/hold_policy.tcl
 
-.PHONY: recovery-synth recovery-place recovery-cts recovery-route recovery
+.PHONY: recovery-pins recovery-synth recovery-place recovery-cts recovery-route recovery
 
 $(RECOVERY_SYNTH)/csu.v: $(ECO)/sources.done tools/synth_recovery.tcl constraints/csu_func.sdc
 	@mkdir -p $(@D)
@@ -624,6 +624,11 @@ signoff-run-recovery: $(RECOVERY)/6_final.gds eco
 
 own-checks-recovery: $(RECOVERY)/6_final.gds eco
 	$(MAKE) --no-print-directory own-checks $(RECOVERY_CHECK_VARS) OWN_CHECKS="$(OWN_CHECKS) ir-one-point check-hold-buffers"
+
+# The pins of release 1.1, written again from its routed DEF; the result is
+# committed
+recovery-pins: $(ECO_RESULTS)/6_final.gds
+	python3 flow/recovery/pin_copy.py $(ECO_RESULTS)/6_final.def > flow/recovery/pins_release11.tcl
 
 recovery-synth: $(RECOVERY)/1_2_yosys.v
 recovery-place: $(RECOVERY)/3_place.odb

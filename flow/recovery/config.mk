@@ -9,6 +9,11 @@ RECOVERY_DIR := $(FLOW_DIR)/recovery
 export RECOVERY_DIR
 
 export FLOW_VARIANT        = recovery
+
+# The pins stand where release 1.1 has them, so that the parent keeps its
+# abstract. Placed by the netlist, as release 1.1's were, they moved with
+# the new placement (route-rel12).
+export FOOTPRINT_TCL = $(RECOVERY_DIR)/pins_release11.tcl
 export SYNTH_NETLIST_FILES = $(WORK_HOME)/../recovery/synth/csu.v
 export VERILOG_FILES       = $(SYNTH_NETLIST_FILES)
 
