@@ -5,10 +5,11 @@
 # The chains are stitched by location before the tree exists, so most links
 # join flops on different leaves, and the shift path from one flop's QN to
 # the next one's SI then sees the skew between the leaves. Each chain keeps
-# its flops and its ports; only the order changes. Flops of one leaf are
-# taken in a row, and the leaves follow each other along the chain's strip,
-# north on its west half and south on its east half, as the first stitch
-# ran.
+# its flops, its ports and its two end flops, whose links to the ports the
+# placement repair may have buffered; only the order between them changes.
+# Flops of one leaf are taken in a row, and the leaves follow each other
+# along the chain's strip, north on its west half and south on its east
+# half, as the first stitch ran.
 
 proc scan_flop_of {iterm} {
   set inst [$iterm getInst]
@@ -66,10 +67,6 @@ proc scan_centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-proc scan_first_stage {inst} {
-  regexp {sync_stage1|reset[^ ]*[./]s1$} [$inst getName]
-}
-
 # Leaves in strip order, each leaf's flops in the same order
 proc scan_leaf_order {flops} {
   set leaves [dict create]
@@ -107,25 +104,6 @@ proc scan_leaf_order {flops} {
   return $order
 }
 
-# A synchronizer's first stage may not end a chain: it trades places with
-# its neighbour, which is most often on the same leaf
-proc scan_clear_ends {chain} {
-  set last [expr {[llength $chain] - 1}]
-  foreach {end step} [list 0 1 $last -1] {
-    set other [expr {$end + $step}]
-    while {[scan_first_stage [lindex $chain $end]] && $other > 0 && $other < $last} {
-      if {![scan_first_stage [lindex $chain $other]]} {
-        set swap  [lindex $chain $other]
-        set chain [lreplace $chain $other $other [lindex $chain $end]]
-        set chain [lreplace $chain $end $end $swap]
-        break
-      }
-      incr other $step
-    }
-  }
-  return $chain
-}
-
 proc scan_qn_net {inst} {
   set iterm [$inst findITerm QN]
   set net [$iterm getNet]
@@ -156,15 +134,14 @@ proc scan_remove_idle_buffers {} {
 }
 
 proc order_scan_chains {} {
-  set block [ord::get_db_block]
   set links_before 0
   set links_after  0
   for {set index 0} {$index < $::env(SCAN_CHAINS)} {incr index} {
     set flops [scan_chain_flops $index]
-    set chain [scan_clear_ends [scan_leaf_order $flops]]
-    if {[llength $chain] != [llength $flops]} {
-      utl::error FLW 932 "Scan chain $index: [llength $chain] flops ordered for [llength $flops]"
+    if {[llength $flops] < 3} {
+      utl::error FLW 932 "Scan chain $index: [llength $flops] flops traced"
     }
+    set chain [concat [lrange $flops 0 0] [scan_leaf_order [lrange $flops 1 end-1]] [lrange $flops end end]]
 
     foreach previous [lrange $flops 0 end-1] next [lrange $flops 1 end] {
       if {[[$previous findITerm CLK] getNet] ne [[$next findITerm CLK] getNet]} { incr links_before }
@@ -173,21 +150,11 @@ proc order_scan_chains {} {
       if {[[$previous findITerm CLK] getNet] ne [[$next findITerm CLK] getNet]} { incr links_after }
     }
 
-    set source [[$block findBTerm "scan_in\[$index\]"] getNet]
-    foreach flop $chain {
+    foreach previous [lrange $chain 0 end-1] flop [lrange $chain 1 end] {
       set si [$flop findITerm SI]
       $si disconnect
-      $si connect $source
-      set source [scan_qn_net $flop]
+      $si connect [scan_qn_net $previous]
     }
-
-    set buffer [$block findInst "scan_out_buffer_$index"]
-    set input  [$buffer findITerm A]
-    $input disconnect
-    $input connect $source
-    set last [lindex $chain end]
-    $buffer setLocation [[$last getBBox] xMin] [[$last getBBox] yMin]
-    $buffer setPlacementStatus PLACED
     utl::info FLW 933 "Scan chain $index: [llength $chain] flops in [llength [lsort -unique [lmap flop $chain {[[$flop findITerm CLK] getNet] getName}]]] leaves"
   }
   set removed [scan_remove_idle_buffers]
