@@ -41,7 +41,9 @@ export POST_DETAIL_ROUTE_TCL = $(RECOVERY_DIR)/route_eco.tcl
 # Threshold swaps on the routed layout
 # ----------------------------------------------------------------------------
 # Cells with slack to spare move to a slower flavour: from, to, least slack
-# in ps. The swaps keep setup at the margin or at the slack that they found,
-# whichever is less.
-export VT_SWAP_MARGIN = 5
-export VT_SWAP_STEPS  = SL R 150 SL L 60 L R 100 SL L 30 L R 50 SL L 15
+# in ps. A swapped cell keeps the margin, and a step may lower the worst
+# slack to the margin, or to the slack that the swaps found, less the
+# allowance.
+export VT_SWAP_MARGIN    = 5
+export VT_SWAP_ALLOWANCE = 1
+export VT_SWAP_STEPS     = SL R 150 SL L 60 L R 100 SL L 30 L R 50 SL L 15

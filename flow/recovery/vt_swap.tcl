@@ -12,6 +12,7 @@
 # the register mean, from which the port delays count.
 
 set vt_margin     $::env(VT_SWAP_MARGIN)
+set vt_allowance  $::env(VT_SWAP_ALLOWANCE)
 set vt_steps      $::env(VT_SWAP_STEPS)
 
 proc vt_twin {master flavour} {
@@ -127,7 +128,10 @@ proc vt_mix {} {
 
 set skip [vt_clock_cells]
 set start_setup [worst_slack -max]
-set floor [expr {min($start_setup, $vt_margin)}]
+# The take-back misses a little: on route-rel13 a step could still lower
+# the worst path by up to 1.1 ps after it (from 4.73 to 3.65 ps), through
+# no swapped cell on that path or on its nets
+set floor [expr {min($start_setup, $vt_margin) - $vt_allowance}]
 puts [format "VT swap start: setup %.1f ps, hold %.1f ps, %s" $start_setup [worst_slack -min] [vt_mix]]
 foreach {from to threshold} $vt_steps {
   lassign [vt_swap_round $from $to $threshold $vt_margin $skip] kept taken_back
@@ -136,12 +140,14 @@ foreach {from to threshold} $vt_steps {
   }
 
   # A round that still leaves a path below the floor is undone
-  if {[worst_slack -max] < $floor} {
+  set setup [worst_slack -max]
+  if {$setup < $floor} {
     foreach entry $kept {
       lassign $entry inst master
       vt_swap_cell $inst $master
     }
-    puts [format "VT swap %-2s to %-2s above %5.1f ps: undone, setup fell below %.1f ps" $from $to $threshold $floor]
+    puts [format "VT swap %-2s to %-2s above %5.1f ps: undone, setup fell to %.2f ps, below %.2f ps" \
+      $from $to $threshold $setup $floor]
     continue
   }
   puts [format "VT swap %-2s to %-2s above %5.1f ps: %6d cells, %5d taken back; setup %.1f ps, hold %.1f ps" \
