@@ -12,8 +12,11 @@ export FLOW_VARIANT        = recovery
 
 # The pins stand where release 1.1 has them, so that the parent keeps its
 # abstract. Placed by the netlist, as release 1.1's were, they moved with
-# the new placement (route-rel12).
-export FOOTPRINT_TCL = $(RECOVERY_DIR)/pins_release11.tcl
+# the new placement (route-rel12), and the placement stage places them
+# again unless they are held (route-rel13).
+export FOOTPRINT_TCL         = $(RECOVERY_DIR)/pins_release11.tcl
+export PRE_IO_PLACEMENT_TCL  = $(RECOVERY_DIR)/pins_hold.tcl
+export POST_GLOBAL_PLACE_TCL = $(RECOVERY_DIR)/global_place.tcl
 export SYNTH_NETLIST_FILES = $(WORK_HOME)/../recovery/synth/csu.v
 export VERILOG_FILES       = $(SYNTH_NETLIST_FILES)
 
