@@ -126,12 +126,6 @@ proc vt_mix {} {
   return $counts
 }
 
-# Port delays count from the register mean of the routed tree, as sign-off
-# reads them; the stage's constraints still hold those of the clock-tree
-# stage, which left a swapped port path 2.7 ps short in a fresh timing
-set ::clock_tree_built 1
-source $::env(LAYOUT_SDC_FILE)
-
 set skip [vt_clock_cells]
 set start_setup [worst_slack -max]
 # The take-back misses a little: on route-rel13 a step could still lower
