@@ -16,9 +16,10 @@ that clone's files:
   constraints/csu_func.sdc, once at the slow corner (``CORNER=slow``)
   and once at the fast one (``CORNER=fast``).
 
-The scripts were not committed when they ran. The power is that of the
-full-load workload at the typical corner, with extracted parasitics, as
-the sign-off power check measures it. The table holds internal,
+The scripts were not committed when they ran. The sign-off run ended
+with the verdict PASS. The power is that of its full-load workload
+(5,440 ns at the signed-off periods) at the typical corner, with
+extracted parasitics, as the sign-off power check measures it. The table holds internal,
 switching and leakage power for every instance, and the tables below
 keep these three columns apart.
 
@@ -42,11 +43,14 @@ The area counts every cell but fill, decap, tap and the SRAMs, as the
 sign-off placement check does. The standard-cell power is the sum of all
 instances but the 22 SRAMs in the power table, where fill, decap and tap
 cells draw nothing. The README's 78.8 mW is the sign-off power less its
-macro and pad power (tests/checks/power_ratios.py), which is 238.6 mW
-less 159.8 mW. The macro power holds the SRAMs' Liberty power (93.8 mW)
-and the specification's 3 mW for each of the 22 macros (66.0 mW), which
-the limits file adds. Both ways leave the same standard cells, so the
-totals differ by rounding only.
+macro and pad power (tests/checks/power_ratios.py). The report of the
+sign-off run gives 238.62 mW in all, 159.77 mW for the macros and none
+for pads, which leaves 78.85 mW. The macro power holds the SRAMs'
+Liberty power (93.77 mW) and the specification's 3 mW for each of the 22
+macros (66.0 mW), which the limits file adds. Both ways leave the same
+standard cells, so the totals differ by rounding only. The report's
+internal, switching and leakage power (137.23, 31.97 and 3.42 mW) equal
+the sums of the table's columns over all instances.
 
 2 Power by function
 ===================
@@ -76,9 +80,10 @@ setup inverters 2.601 mW, the inverter remap 0.981 mW, the port buffers
 0.021 mW. Leakage is 0.7% of the total at the typical corner. The logic
 row holds the 37 gates of the ECO (``eco_*``).
 
-The sign-off groups cut the same power in three parts: clock 19.05 mW
-(the clock network above), sequential 27.29 mW (the flops) and
-combinational 32.50 mW (logic, repair, hold and tie cells together).
+The sign-off report cuts the same power in three groups. Its clock power
+(19.05 mW) is the clock network above, its sequential power (27.29 mW)
+the flops, and its combinational power (32.50 mW) the logic, repair,
+hold and tie cells together.
 
 3 Power by unit
 ===============

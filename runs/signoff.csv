@@ -59,3 +59,32 @@ csu_eco,synth_cells,151271
 csu_eco,timed_endpoints,138378
 csu_eco,unclipped_tri_per_kcycle_at_three_pipes,1000
 csu_eco,wire_length_um,1.2614e+06
+csu_recovery,bench_clip_cycles_per_vertex,15
+csu_recovery,bench_clip_cycles_per_vertex_stress,1.8799
+csu_recovery,bench_cycles,6532
+csu_recovery,bench_fullload_tri_per_kcycle,310
+csu_recovery,bench_idle_cycles,4000
+csu_recovery,bench_idle_end_ns,3424.98
+csu_recovery,bench_idle_start_ns,92.984
+csu_recovery,bench_partial_arrival_per_kcycle,111.1
+csu_recovery,bench_partial_end_ns,4745.19
+csu_recovery,bench_partial_start_ns,276.14
+csu_recovery,bench_partial_tri_per_kcycle,112.008
+csu_recovery,bench_pipes,1
+csu_recovery,bench_unclipped_latency_cycles,48
+csu_recovery,bench_unclipped_tri_per_kcycle,333.333
+csu_recovery,bench_workload_end_ns,5716.46
+csu_recovery,bench_workload_start_ns,276.14
+csu_recovery,cell_area_um2,24523.8
+csu_recovery,core_area_um2,58378.3
+csu_recovery,die_area_um2,60529.2
+csu_recovery,excepted_endpoints,1020
+csu_recovery,exceptions,16
+csu_recovery,hold_slack_ns,0.002466
+csu_recovery,max_delays_ns,1.23333
+csu_recovery,period_ns,0.83333
+csu_recovery,power_mw,229.369
+csu_recovery,setup_slack_ns,0.010859
+csu_recovery,timed_endpoints,138378
+csu_recovery,unclipped_tri_per_kcycle_at_three_pipes,1000
+csu_recovery,wire_length_um,1.21996e+06
