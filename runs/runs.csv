@@ -54,6 +54,9 @@ route-rec1,uncommitted,route,11.4,,10.0,0,0,58378,release 1.2 flow first try: re
 route-rec2,uncommitted,route,6.6,,9.9,0,0,58378,xp cells free in synthesis and layout; 24694 um2; 7554 hold buffers (4643 at global route by padding)
 route-rec3,uncommitted,route,9.1,,3.1,0,0,58378,the flow of commit 8bfacc2: hold repair mends misses only; routed hold margin 3 ps; 24524 um2; 1393 hold buffers; SLVT 35.2%; 70.2 mW in cells
 route-rec4,uncommitted,route,-1.1,,2.4,0,0,58378,threshold swaps with registers: stage timer +5.0 ps but fresh timing -1.1 ps at an output port (register mean moved); rejected
-route-rel12,9135402,route,5.0,0,3.1,0,0,58378,release 1.2 layout in a clean clone: threshold swaps with clock network and registers kept; 24524 um2; 1393 hold buffers; SLVT 24.2%; DEF sha256 8e62e8bd; base and ECO DEFs equal to those of 59b7d5f
+route-rel12,9135402,route,5.0,0,3.1,0,0,58378,clean clone: threshold swaps with clock network and registers kept; 24524 um2; 1393 hold buffers; SLVT 24.2%; DEF sha256 8e62e8bd; base and ECO DEFs equal to those of 59b7d5f; its 1108 signal pins stand elsewhere than release 1.1 (pins placed by the netlist)
 ci12,9135402,route,5.0,0,3.1,0,0,58378,.ci/run from a clean clone with an empty HOME: 9 of 10 steps passed in 21 min 28 s; check-fixtures failed on the hold-buffer case's pattern (mended in 526a925); recovery DEF equal to route-rel12's; equivalence EQUIVALENT
 signoff-eco1-release,59b7d5f,route,8.0,0,13.7,0,0,58378,make signoff-run-eco ECO_SIGNOFF_FLAGS=--release in a clean clone: SIGNOFF PASS csu_eco (30 passed; antenna rebuilt levels faults not applicable); record 32 of 32 within 2%; 1 h 51 min at four jobs
+record-rel12,9135402,route,10.9,0,2.5,0,0,58378,signoff --only design structure placement bench slack constrained exceptions power routing goals --record on route-rel12: 10 passed; 29 rows of csu_recovery written; 229.37 mW (69.63 mW in cells); 24523.8 um2; wire 1219961 um
+own-rel12,9135402,route,,,,,,58378,make own-checks-recovery on route-rel12 (pins not yet frozen): X idle SLVT 24.2% scan 16 chains BIST clock report (22.7 ps) pass; power ratios partial 43.5% idle 3.7% of 69.6 mW; one-point drop stopped as the layout was replaced
+route-rel13,97a73d7,route,2.4,0,3.4,0,0,58378,release 1.2 layout in a clean clone: pins of release 1.1 held through pin placement (PINS equal to route-eco1); swap allowance 1 ps; 24518.3 um2; 1202 hold buffers; SLVT 23.9%; router 0; DEF sha256 92a172fe
