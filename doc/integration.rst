@@ -14,14 +14,39 @@ only the supply grid. The figures of this document are given in the
 block's own coordinates, with the origin at the lower-left corner of the
 die in R0.
 
-Two releases stand. Release 1.0 is layout route-final7, the clean build
-of commit 1d7e1c1, whose whole sign-off run with the release bars
+Three releases stand. Release 1.0 is layout route-final7, the clean
+build of commit 1d7e1c1, whose whole sign-off run with the release bars
 (signoff-release1) ended SIGNOFF PASS. Release 1.1 is that layout with
 ECO 1 (route-eco1), which adds the core idle status of section 2.1 and
-changes nothing else that is seen at the ports. Its views are built by
-``make handoff-eco``. Every figure of this document is from
-signoff-release1 unless it names another run; figures that ECO 1 changed
-are given for both releases.
+changes nothing else that is seen at the ports. Release 1.2 is a second
+implementation of release 1.1's RTL (route-rel13) that draws less power
+on less area, with the same abstract (section 1.1). Every figure of this
+document is from signoff-release1 unless it names another run; figures
+that a later release changed are given for each release.
+
+1.1 Release 1.2
+---------------
+
+Release 1.2 has release 1.1's function, outline, ports, pins, pin order,
+SRAM placement, keep-out and supply grid, so the parent's floorplan and
+abstract need no change: sign-off's frozen check compares them with
+release 1.1's routed layout and finds no difference. The parent sees the
+changes below.
+
+=================== ===========================================================
+Item                Change in release 1.2
+=================== ===========================================================
+timing models       new models of every corner (``make handoff``), since every
+                    standard cell was placed and routed anew; port budgets and
+                    clocks are unchanged
+power               standard cells @R12_CELLS_MW@ at full load against 78.8 mW,
+                    @R12_TOTAL_MW@ in all against 238.6 mW
+scan chains         each chain keeps its ports and flop count, but its flops
+                    are taken in another order (clock leaf by leaf), so test
+                    patterns must be made from the release 1.2 netlist
+netlist, SPEF, GDS  new, from route-rel13
+abstract (LEF)      unchanged: same outline, pins and obstructions of layers
+=================== ===========================================================
 
 2 Clocks
 ========
@@ -346,6 +371,13 @@ ECO 1 stitched its six ``clk`` flops into chain 7, ahead of the register
 whose leaf of the tree they share, and its two ``pclk`` flops into chain
 15, so every chain stays in one clock domain.
 
+Release 1.2 keeps 16 chains on the same ports, with 2,158 or 2,159 flops
+in chains 0 to 14 and 297 in chain 15, but orders each chain anew after
+the clock tree: the flops of one leaf follow each other, and each chain
+keeps its first and last flop. The chains therefore hold other flops in
+another order than in release 1.1, and patterns must be made from the
+release 1.2 netlist.
+
 Only the func and shift modes are constrained. Capture at speed was not
 timed, and no pattern set or fault coverage has been made. The shift of
 all 16 chains, with a pattern through every flop, is simulated on the
@@ -392,9 +424,11 @@ descriptor bank 1 and packet bank 1 part 2. BIST_FAIL then reads
 =======
 
 The views are built by ``make handoff`` into build/handoff/ from the
-release 1.0 layout, and by ``make handoff-eco`` into build/handoff_eco/
-from the release 1.1 layout, each from the routed layout and its
-constraints. They are listed below.
+release 1.2 layout, by ``make handoff RELEASE=1.1`` (or ``make
+handoff-eco``) into build/handoff_eco/ from the release 1.1 layout, and
+by ``make handoff RELEASE=1.0`` into build/handoff_release10/, each from
+the routed layout and its constraints. The LEF abstracts of release 1.1
+and 1.2 hold the same pins. They are listed below.
 
 ================================= ==============================================================
 View                              Made from

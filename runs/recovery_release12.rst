@@ -150,6 +150,33 @@ own constraints the fresh timing of route-rel13 reads +2.4 ps.
 7 Results
 =========
 
+The cells of route-rel13 by function are listed below beside release
+1.1's (tests/checks/cell_census.py on each routed DEF).
+
+==================== ================= =================
+Kind                 route-eco1        route-rel13
+==================== ================= =================
+logic from synthesis 104,722 / 11,366  108,801 / 9,997
+scan flops           32,681 / 12,023   32,681 / 12,026
+hold buffers         28,510 / 2,097    1,202 / 85
+setup repair         12,015 / 884      15,306 / 1,085
+inverter remap       5,418 / 469       5,250 / 459
+slew and load repair 781 / 79          1,035 / 102
+port buffers         1,054 / 71        986 / 61
+clock tree and taps  3,452 / 702       2,118 / 496
+clock gates          281 / 166         281 / 187
+ties and scan output 477 / 21          477 / 21
+taps                 10,807 / 315      10,807 / 315
+standard cells       189,391 / 27,879  168,137 / 24,518
+==================== ================= =================
+
+Each entry is cells / area in um2. The logic is bigger in cells and
+smaller in area, since synthesis took the small xp gates, and setup
+repair took more buffers for the same reason. The clock tree has 2,066
+tree buffers against 3,401 with the same settings; already route-rec1,
+on release 1.1's synthesis script, had 1,964, and the cause was not
+analysed.
+
 @RESULTS@
 
 8 Not done
