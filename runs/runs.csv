@@ -60,3 +60,5 @@ signoff-eco1-release,59b7d5f,route,8.0,0,13.7,0,0,58378,make signoff-run-eco ECO
 record-rel12,9135402,route,10.9,0,2.5,0,0,58378,signoff --only design structure placement bench slack constrained exceptions power routing goals --record on route-rel12: 10 passed; 29 rows of csu_recovery written; 229.37 mW (69.63 mW in cells); 24523.8 um2; wire 1219961 um
 own-rel12,9135402,route,,,,,,58378,make own-checks-recovery on route-rel12 (pins not yet frozen): X idle SLVT 24.2% scan 16 chains BIST clock report (22.7 ps) pass; power ratios partial 43.5% idle 3.7% of 69.6 mW; one-point drop stopped as the layout was replaced
 route-rel13,97a73d7,route,2.4,0,3.4,0,0,58378,release 1.2 layout in a clean clone: pins of release 1.1 held through pin placement (PINS equal to route-eco1); swap allowance 1 ps; 24518.3 um2; 1202 hold buffers; SLVT 23.9%; router 0; DEF sha256 92a172fe
+handoff-rel13,97a73d7,route,,,,0,0,58378,make handoff on route-rel13: 44 checks passed in 10 min 28 s (beside the release run); LEF abstract identical to that of route-eco1
+ci13,7bc8ace,route,2.4,0,3.4,0,0,58378,.ci/run from a clean clone with an empty HOME: 10 of 10 steps passed in 14 min 36 s beside the release run; recovery DEF equal to route-rel13's; equivalence EQUIVALENT
