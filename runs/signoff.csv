@@ -85,6 +85,7 @@ csu_recovery,max_delays_ns,1.23333
 csu_recovery,period_ns,0.83333
 csu_recovery,power_mw,229.369
 csu_recovery,setup_slack_ns,0.010859
+csu_recovery,synth_cells,148081
 csu_recovery,timed_endpoints,138378
 csu_recovery,unclipped_tri_per_kcycle_at_three_pipes,1000
 csu_recovery,wire_length_um,1.21996e+06
