@@ -39,14 +39,19 @@ Item                Change in release 1.2
 timing models       new models of every corner (``make handoff``), since every
                     standard cell was placed and routed anew; port budgets and
                     clocks are unchanged
-power               standard cells @R12_CELLS_MW@ at full load against 78.8 mW,
-                    @R12_TOTAL_MW@ in all against 238.6 mW
+power               standard cells 68.9 mW at full load against 78.8 mW,
+                    228.7 mW in all against 238.6 mW
 scan chains         each chain keeps its ports and flop count, but its flops
                     are taken in another order (clock leaf by leaf), so test
                     patterns must be made from the release 1.2 netlist
 netlist, SPEF, GDS  new, from route-rel13
 abstract (LEF)      unchanged: same outline, pins and obstructions of layers
 =================== ===========================================================
+
+Release 1.2 is not signed off. Its release run failed the electrical
+check (section 4.1), and one leaf of its clock tree arrives 43.3 ps after
+the register mean, against the 30 ps of section 2. The README's open
+items give both with their causes.
 
 2 Clocks
 ========
@@ -200,6 +205,13 @@ func       +9.1 ps                 +26.7 ps                 +13.7 ps
 shift      +287.0 ps               +26.7 ps                 +13.7 ps
 ========== ======================= ======================== ========================
 
+Release 1.2 (route-rel13, signoff-rel12) reads +14.5 ps of setup at SS,
++12.6 ps of hold at SS and +1.1 ps at FF in the func mode, and +323.4 ps
+of setup at SS in the shift mode. Its release run failed the electrical
+check: four pins inside the block reach 0.363 ns of slew at SS against
+0.32 ns, and ``ras_ready`` enters logic without an input buffer, so its
+input pin capacitance is that of an AO21x2 gate rather than a buffer.
+
 4.2 Pins
 --------
 
@@ -262,6 +274,10 @@ Feed points                     VDD                        VSS                  
 one point a bump, on a crossing 2.16%                      2.37%                      2.4%
 =============================== ========================== ========================== =======
 
+Release 1.2 draws less, and its drop with the 16 um pad is 1.31% on VDD
+and 1.45% on VSS (signoff-rel12); with one point a bump it is VDD 2.12%, VSS 2.32%
+(own-rel13).
+
 The one-point figures come from ``make ir-one-point`` on route-final6,
 the release layout before the routed-layout repair resized four clock
 buffers, at 238.6 mW. One point a bump passes on both rails, with 0.03
@@ -289,6 +305,10 @@ partial   unclipped triangles arriving with probability    193.2 mW; 43.0% of   
 idle      clocks running, no traffic                       162.2 mW; 3.7% of          15%
                                                            full-load cell power
 ========= ================================================ ========================== ============
+
+Release 1.2 draws 228.7 mW at full load, 68.9 mW of it in standard
+cells, with partial load at 43.2% (189.1 mW) and idle at 3.9% (161.9 mW)
+of that (own-rel13).
 
 Under the frozen RTL full load drew 230.7 mW, 70.8 mW of it in standard
 cells, with partial load at 41.8% and idle at 3.6%. At one unclipped

@@ -21,7 +21,7 @@ and, where named, a sign-off power run at the full-load workload.
 Run            Change against the run above                 Cell area Hold     SS setup  FF hold  SLVT   Cells at
                                                             (um2)     buffers  (ps)      (ps)            full load
 ============== ============================================ ========= ======== ========= ======== ====== =========
-route-eco1     release 1.1                                  27,872    28,510   +8.0      +13.7    28.0%  78.8 mW
+route-eco1     release 1.1                                  27,879    28,510   +8.0      +13.7    28.0%  78.8 mW
 route-rec1     chains in clock-leaf order before the hold   26,625    7,415    +11.4     +10.0    30.8%  75.9 mW
                repair; hold margin 5 ps after the tree
 route-rec2     weak xp cells free in synthesis and layout   24,694    7,554    +6.6      +9.9     -      -
@@ -31,9 +31,9 @@ route-rec4     threshold swaps by slack, registers          24,524    1,393    -
                included (rejected)
 route-rel12    threshold swaps by slack, clock network and  24,524    1,393    +5.0      +3.1     24.2%  69.6 mW
                registers kept (clean clone of 9135402)
-route-rel13    pins where release 1.1 has them, held through 24,518    1,202    +2.4      +3.4     23.9%  @POWER@
-               pin placement; swap allowance 1 ps (clean
-               clone of 97a73d7)
+route-rel13    release 1.1's pins, held through pin         24,518    1,202    +2.4      +3.4     23.9%  68.9 mW
+               placement; swap allowance 1 ps (clean clone
+               of 97a73d7)
 ============== ============================================ ========= ======== ========= ======== ====== =========
 
 The cell area counts standard cells and taps, as sign-off's
@@ -177,9 +177,66 @@ tree buffers against 3,401 with the same settings; already route-rec1,
 on release 1.1's synthesis script, had 1,964, and the cause was not
 analysed.
 
-@RESULTS@
+The whole run of release 1.2 (signoff-rel12, ``make signoff`` in a
+clean clone of e8ae969, 1 h 19 min) judged route-rel13 with the release
+bars. Its goals and frozen table read as below.
+
+.. code-block:: text
+
+   frozen ports pass 0 changes
+   frozen pins pass 0 changes
+   frozen pin_order pass 0 changes
+   frozen outline pass 0 changes
+   goals cell_area_um2 pass 24518 (at most 25090)
+   goals power_mw pass 228.68 (at most 230.7)
+   FAIL  electrical   10 of 13 items passed
+   FAIL  record       30 of 31 items passed
+   SIGNOFF FAIL csu_recovery (not signed off): 28 passed; failed: electrical, record; not applicable: antenna, rebuilt, levels, faults
+
+The figures of release 1.1 and 1.2 from their release runs and own
+checks are given below.
+
+============================== ====================== ======================
+Figure                         route-eco1             route-rel13
+============================== ====================== ======================
+standard-cell area             27,878.6 um2           24,518.3 um2
+standard-cell power, full load 78.8 mW                68.9 mW
+power in all                   238.6 mW               228.7 mW
+partial and idle load          43.0%, 3.7%            43.2%, 3.9%
+hold buffers                   28,510                 1,202
+setup, func, SS                +8.0 ps                +14.5 ps
+hold, func, SS and FF          +26.7 ps, +13.7 ps     +12.6 ps, +1.1 ps
+drop, 16 um pad, VDD and VSS   1.32%, 1.47%           1.31%, 1.45%
+SLVT                           28.0%                  23.9%
+wire length                    1,261,398 um           1,230,171 um
+registers from the mean        24.9 ps                43.3 ps (limit 30)
+electrical check               pass                   4 slew pins, ras_ready
+============================== ====================== ======================
+
+The electrical failures come from two sources. The four pins over
+0.32 ns are HB1xp67 delay cells that the setup repair placed as
+rebuffers in front of 52 to 62 um of wire (rebuffer20184 reaches
+0.363 ns at SS); the swaps leave slew limits unchecked. ``ras_ready``
+lost its input buffer when the placement repair rebuilt the logic
+behind it (remap31139, an AO21x2, is now its only load). The record
+check failed because the record runs did not include the size check,
+so the synthesized cell count had no row; it has one now (record-size).
+The project's clock report fails on one gated leaf of the clip engine's
+buffer slot 11, 38 to 43.3 ps after the mean behind a BUFx12f leaf
+buffer, a level-two buffer 40 um away over a 96 um net, and a clock
+gate whose output net spans 261 um.
 
 8 Not done
 ==========
 
-@NOTDONE@
+- Release 1.2 is not signed off (section 7). The slew repair after the
+  swaps, the port buffers kept through the placement repair and a clock
+  repair of the late leaf were not made, and no whole run followed.
+- The record was written on route-rel12, not on the release layout.
+- Synthesis clock gating of the 16,592 enable multiplexers, the largest
+  power step left, was not tried.
+- Only one placement of release 1.2 with frozen pins was routed; the
+  clock and slew misses were not checked against a second draw.
+- The hold figures of the hold-buffer table count cells by the names
+  that the repair gives them; the setup repair at global route removed
+  some of them again, and hold was then met by other cells.

@@ -62,3 +62,6 @@ own-rel12,9135402,route,,,,,,58378,make own-checks-recovery on route-rel12 (pins
 route-rel13,97a73d7,route,2.4,0,3.4,0,0,58378,release 1.2 layout in a clean clone: pins of release 1.1 held through pin placement (PINS equal to route-eco1); swap allowance 1 ps; 24518.3 um2; 1202 hold buffers; SLVT 23.9%; router 0; DEF sha256 92a172fe
 handoff-rel13,97a73d7,route,,,,0,0,58378,make handoff on route-rel13: 44 checks passed in 10 min 28 s (beside the release run); LEF abstract identical to that of route-eco1
 ci13,7bc8ace,route,2.4,0,3.4,0,0,58378,.ci/run from a clean clone with an empty HOME: 10 of 10 steps passed in 14 min 36 s beside the release run; recovery DEF equal to route-rel13's; equivalence EQUIVALENT
+signoff-rel12,e8ae969,route,14.5,0,1.1,0,0,58378,make signoff in a clean clone (flow of 97a73d7) on route-rel13: SIGNOFF FAIL csu_recovery (28 passed; electrical: 4 slew pins up to 0.363 ns and ras_ready without input buffer; record: synth_cells not recorded); frozen 0 changes; goals pass (24518 um2 and 228.68 mW); 1 h 19 min
+record-size,9555a00,route,,,,,,58378,signoff --only size --record on route-rel13: synth_cells 148081 written to runs/signoff.csv
+own-rel13,e8ae969,route,,,,,,58378,own checks on route-rel13 beside the release run: all pass but the clock report (43.3 ps after the mean against 30); power 68.9 mW in cells (partial 43.2% idle 3.9%); one point a bump VDD 2.12% VSS 2.32%; 1202 hold buffers; SLVT 23.9%
