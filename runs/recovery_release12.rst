@@ -213,10 +213,11 @@ registers from the mean        24.9 ps                43.3 ps (limit 30)
 electrical check               pass                   4 slew pins, ras_ready
 ============================== ====================== ======================
 
-The electrical failures come from two sources. The four pins over
-0.32 ns are HB1xp67 delay cells that the setup repair placed as
-rebuffers in front of 52 to 62 um of wire (rebuffer20184 reaches
-0.363 ns at SS); the swaps leave slew limits unchecked. ``ras_ready``
+The electrical failures come from two sources. Of the four pins over
+0.32 ns, the two slowest are HB1xp67 delay cells that the setup repair
+placed as rebuffers in front of 52 and 62 um of wire (rebuffer20184
+reaches 0.363 ns at SS); the other two were not looked at, and the swaps
+leave slew limits unchecked. ``ras_ready``
 lost its input buffer when the placement repair rebuilt the logic
 behind it (remap31139, an AO21x2, is now its only load). The record
 check failed because the record runs did not include the size check,
