@@ -69,10 +69,13 @@ The repair after the tree had a margin of 15 ps on top of the
 constraints' 8 ps hold uncertainty, so the 19,247 endpoints under 15 ps
 took 20,933 hold buffers, and the routed-layout repair (8 ps margin) took
 7,570 more. flow/recovery/scan_order.tcl reorders each chain after the
-tree, keeping its flops and ports: the flops of one leaf in a row, the
-leaves along the chain's strip as the first stitch ran, and no
-synchronizer's first stage at an end. On the release 1.2 netlist 2,804
-links join two leaves instead of 24,280. The chains keep their lengths
+tree, keeping its flops, its ports and its two end flops (whose links to
+the ports the placement repair may have buffered): the flops of one leaf
+in a row, and the leaves along the chain's strip as the first stitch
+ran. On route-rel13, 2,824 links join two leaves instead of 23,991. The
+first version also moved the end flops and failed on route-rel13's first
+build, where the placement repair had taken out a scan output buffer.
+The chains keep their lengths
 (2,158 or 2,159 core flops, 297 on ``pclk``), and the project's scan check
 shifts all 16 on the final netlist.
 
