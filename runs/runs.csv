@@ -65,3 +65,4 @@ ci13,7bc8ace,route,2.4,0,3.4,0,0,58378,.ci/run from a clean clone with an empty 
 signoff-rel12,e8ae969,route,14.5,0,1.1,0,0,58378,make signoff in a clean clone (flow of 97a73d7) on route-rel13: SIGNOFF FAIL csu_recovery (28 passed; electrical: 4 slew pins up to 0.363 ns and ras_ready without input buffer; record: synth_cells not recorded); frozen 0 changes; goals pass (24518 um2 and 228.68 mW); 1 h 19 min
 record-size,9555a00,route,,,,,,58378,signoff --only size --record on route-rel13: synth_cells 148081 written to runs/signoff.csv
 own-rel13,e8ae969,route,,,,,,58378,own checks on route-rel13 beside the release run: all pass but the clock report (43.3 ps after the mean against 30); power 68.9 mW in cells (partial 43.2% idle 3.9%); one point a bump VDD 2.12% VSS 2.32%; 1202 hold buffers; SLVT 23.9%
+clock-eco-trial,uncommitted,route,,,,0,0,58378,on a copy of route-rel13: leaf clkbuf_leaf_8__035396_ fed from the clock gate's net _035396_ instead of its level-two buffer; 2 nets rerouted (router 0); latest register 30.7 ps after the mean (u_mbist.bist_fail[8]) against 43.3 before; not in the flow
