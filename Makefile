@@ -525,11 +525,14 @@ RECOVERY_FLOW     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RECOVERY_KEEP     = $(foreach file,$(1),-o $(CURDIR)/$(RECOVERY)/$(file).odb -o $(CURDIR)/$(RECOVERY)/$(file).sdc)
 
 STAGE_INPUTS_recovery_floorplan = $(STAGE_INPUTS_floorplan) flow/recovery/config.mk flow/recovery/pins_release11.tcl
-STAGE_INPUTS_recovery_place     = $(STAGE_INPUTS_place) flow/recovery/pins_hold.tcl flow/recovery/global_place.tcl
+STAGE_INPUTS_recovery_place     = $(STAGE_INPUTS_place) flow/recovery/pins_hold.tcl flow/recovery/global_place.tcl \
+                                  tools/port_policy.tcl
 STAGE_INPUTS_recovery_cts       = $(STAGE_INPUTS_cts) flow/recovery/post_cts.tcl flow/recovery/scan_order.tcl \
-                                  flow/recovery/hold_classes.tcl tools/hold_policy.tcl
+                                  flow/recovery/hold_classes.tcl tools/hold_policy.tcl tools/port_policy.tcl
 STAGE_INPUTS_recovery_route     = $(STAGE_INPUTS_route) flow/recovery/route_eco.tcl flow/recovery/vt_swap.tcl \
-                                  tools/hold_policy.tcl
+                                  flow/recovery/clock_eco.tcl flow/recovery/global_route.tcl \
+                                  flow/recovery/port_buffers.tcl flow/recovery/route_clean.tcl \
+                                  tools/hold_policy.tcl tools/port_policy.tcl
 
 .PHONY: recovery-pins recovery-synth recovery-place recovery-cts recovery-route recovery
 

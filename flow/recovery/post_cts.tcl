@@ -4,6 +4,7 @@
 
 source $::env(RECOVERY_DIR)/scan_order.tcl
 source $::env(RECOVERY_DIR)/hold_classes.tcl
+source $::env(PORT_POLICY_TCL)
 source $::env(HOLD_POLICY_TCL)
 
 # The release hook places the SRAM taps and then repairs. The chains are

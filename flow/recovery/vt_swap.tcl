@@ -126,7 +126,27 @@ proc vt_mix {} {
   return $counts
 }
 
+# The worst slew in ps on the nets that a cell drives, at its pins and at
+# those of its loads
+proc vt_net_slew {inst} {
+  set worst 0.0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]] {
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew ne "INF" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
 set skip [vt_clock_cells]
+set vt_start [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set vt_start [$inst getName] [$inst getMaster]
+}
 set start_setup [worst_slack -max]
 # The take-back misses a little: on route-rel13 a step could still lower
 # the worst path by up to 1.1 ps after it (from 4.73 to 3.65 ps), through
@@ -153,4 +173,26 @@ foreach {from to threshold} $vt_steps {
   puts [format "VT swap %-2s to %-2s above %5.1f ps: %6d cells, %5d taken back; setup %.1f ps, hold %.1f ps" \
     $from $to $threshold [llength $kept] [llength $taken_back] [worst_slack -max] [worst_slack -min]]
 }
+# A slower flavour drives its wire with a slower edge. On route-rel13 four
+# HB1xp67 repair buffers, swapped from SLVT to RVT, drove 52 to 62 um of
+# wire with up to 0.363 ns at the slow corner in sign-off, over the cells'
+# limit of 0.32 ns. Each swapped cell whose nets come above the stage's
+# slew ceiling goes back to the flavour that it had. The stage's timer
+# reads these slews above sign-off's (378.7 against 362.6 ps at the worst
+# pin), so the ceiling errs on the safe side.
+set vt_slew_ceiling $::env(VT_SWAP_SLEW_PS)
+set slew_back 0
+set slew_worst 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $vt_start $name] || [dict get $vt_start $name] eq [$inst getMaster]} continue
+  set slew [vt_net_slew $inst]
+  if {$slew > $vt_slew_ceiling} {
+    vt_swap_cell $inst [dict get $vt_start $name]
+    incr slew_back
+    set slew_worst [expr {max($slew_worst, $slew)}]
+  }
+}
+puts [format "VT swap slew: %d swapped cells over %.0f ps taken back (worst %.1f ps); %d slew violations in the stage's timer" \
+  $slew_back $vt_slew_ceiling $slew_worst [sta::max_slew_violation_count]]
 puts [format "VT swap end: setup %.1f ps, hold %.1f ps, %s" [worst_slack -max] [worst_slack -min] [vt_mix]]
