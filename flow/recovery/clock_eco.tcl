@@ -165,9 +165,10 @@ proc ceco_split {leaf} {
   set sorted [lsort -integer -index $axis $sinks]
   set moved [lrange $sorted [expr {[llength $sorted] / 2}] end]
 
+  # a net may not share its name with a cell in the written netlist
   set name "${leaf}_split"
   set clone [odb::dbInst_create $block [$inst getMaster] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block "[string map {clkbuf_ clknet_} $leaf]_split"]
   $net setSigType CLOCK
   [$clone findITerm A] connect $in
   [$clone findITerm Y] connect $net
