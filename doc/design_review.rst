@@ -288,3 +288,59 @@ C17   The testbench found that the flag rule (set on edge u + 33     medium   Th
       with both busy bits 0 returns 1) disagree when a drain ends             the end of a handshake.
       fewer than 33 edges before the copy.
 ===== ============================================================== ======== ============================================================== ==============================================================
+
+6 Review of the routed clock and port steps of release 1.2
+==========================================================
+
+Release 1.2 changes the clock structure on the routed layout
+(flow/recovery/clock_eco.tcl): a late branch of the tree is fed from one
+level up, and a late leaf on a clock gate is split in two. It also adds
+a buffer at an input port that has lost its own (port_buffers.tcl),
+moves cells that the router could not clear (route_clean.tcl) and takes
+back threshold swaps that break the slew limit (vt_swap.tcl). A reader
+who had not written these steps read them against the requirements and
+the plan, with the log of one trial build, before the release build.
+The steps were changed while it read, so R1, R2, R3, R5 and R8 refer to
+the version read, and the fixes are in the committed files. Its
+findings are listed below with the run that covers each.
+
+===== ============================================================== ======== ============================================================== ==============================================================
+Id    Failing case                                                   Severity Fix                                                            Covering test or run
+===== ============================================================== ======== ============================================================== ==============================================================
+R1    A move's estimate leaves out the load that the moved cell adds high     One cell a round moves onto each net, and the highest cell     route-rel14: one move and three splits in round 1, registers
+      to the net above it, and a round is never undone. In the build          whose estimate keeps its registers within the bound is taken,  25.5 ps after the mean at most in the clock report (limit 30)
+      read, five leaves moved onto one net in one round made their            so that one edit moves a whole branch. The step's last line
+      neighbours late, and only the third round came back within the          says whether the registers end within its bound. The flow does
+      bound.                                                                  not stop there: the clock report judges the layout.
+R2    The guard that keeps moves off branches with SRAM clock pins   medium   The walk goes on to the root. Each round also prints the SRAM  route-rel14: SRAM pins 33.3 to 53.8 ps ahead in the step (with
+      did not work, because the walk up from an SRAM pin stopped at           leads.                                                         derates) and inside 40 +- 20 ps in the clock report
+      the first cell that no register path had reached.
+R3    Moves of sibling leaves in one round could leave their driver  medium   One move a round onto each net, and the driver must keep at    route-rel14: no buffer, inverter or clock gate of the final
+      without loads while it still loads the net above.                       least two other loads.                                         layout has an unloaded output (own query)
+R4    The buffer added at ras_ready lengthens the port path that had medium   Left to sign-off: the setup of the func mode at SS includes    signoff-rel14, slack (func, SS)
+      the least margin, and the stage reads port delays against its           the port budgets.
+      own constraints.
+R5    The first detailed route of the new placement ended with two   medium   route_clean.tcl gives the cells named in the router's report   route-rel14: router 0 (the project's route check), and sign-
+      M2 end-of-line violations that every later reroute kept.                two sites of room and routes their nets again. Routing the     off DRC
+                                                                              nets alone had left the violations.
+R6    The clock moves took FF hold to -5.2 ps, and the repair        low      Kept. Sign-off's hold must be at least 0, which 3 ps less 2.3  signoff-rel14, slack (hold at FF, both modes)
+      brought it to +3.3 ps against a 3 ps margin, where the stage            ps leaves.
+      and sign-off read 2.3 ps apart on route-rel13.
+R7    The port step checks input ports only.                         low      Output buffers are kept by the placement stage and the port    signoff-rel14, electrical (port_buffers)
+                                                                              policy, and sign-off's port check covers both directions.
+R8    Some comments of the change claimed more than the logs showed. low      The comments now give the logged figures.                      reading of the committed files
+R9    Clock gating function: a cell moves only above a buffer, and a none     No fault.                                                      recovery-equivalence (CI) and sign-off equivalence
+      split leaf is fed from its gate's own net.
+R10   Scan shift: the chain order is kept, and the new links between none     No fault.                                                      own scan check on the final netlist, and shift hold at FF in
+      split halves are timed in the shift mode.                                                                                              sign-off
+R11   The frozen routed step of release 1.1 and the abstract:        none     No fault.                                                      sign-off frozen table and LVS
+      eco.tcl has no change and no step edits ports, pins or the
+      outline. Split leaves get their supplies from global_connect.
+R12   The slew take-back of the swaps swapped 7 cells back (worst    none     No fault.                                                      signoff-rel14, electrical (slew)
+      350.8 ps), and the stage then counts no slew violation.
+===== ============================================================== ======== ============================================================== ==============================================================
+
+The covering runs are those of the release 1.2 record
+(runs/recovery_release12.rst, section 8). route-rel14 is the layout
+that ``make signoff`` built in a clean clone of dd02b7e, and
+signoff-rel14 its whole run.

@@ -19,7 +19,7 @@ build of commit 1d7e1c1, whose whole sign-off run with the release bars
 (signoff-release1) ended SIGNOFF PASS. Release 1.1 is that layout with
 ECO 1 (route-eco1), which adds the core idle status of section 2.1 and
 changes nothing else that is seen at the ports. Release 1.2 is a second
-implementation of release 1.1's RTL (route-rel13) that draws less power
+implementation of release 1.1's RTL (route-rel14) that draws less power
 on less area, with the same abstract (section 1.1). Every figure of this
 document is from signoff-release1 unless it names another run; figures
 that a later release changed are given for each release.
@@ -39,19 +39,19 @@ Item                Change in release 1.2
 timing models       new models of every corner (``make handoff``), since every
                     standard cell was placed and routed anew; port budgets and
                     clocks are unchanged
-power               standard cells 68.9 mW at full load against 78.8 mW,
-                    228.7 mW in all against 238.6 mW
+power               standard cells 69.3 mW at full load against 78.8 mW,
+                    229.0 mW in all against 238.6 mW
+hold                the block's own worst hold at FF is +2.0 ps against
+                    +13.7 ps, so a parent that times the block flat has less
+                    room at its edge
 scan chains         each chain keeps its ports and flop count, but its flops
                     are taken in another order (clock leaf by leaf), so test
                     patterns must be made from the release 1.2 netlist
-netlist, SPEF, GDS  new, from route-rel13
+netlist, SPEF, GDS  new, from route-rel14
 abstract (LEF)      unchanged: same outline, pins and obstructions of layers
 =================== ===========================================================
 
-Release 1.2 is not signed off. Its release run failed the electrical
-check (section 4.1), and one leaf of its clock tree arrives 43.3 ps after
-the register mean, against the 30 ps of section 2. The README's open
-items give both with their causes.
+Release 1.2 is signed off by run signoff-rel14 (README, section 1).
 
 2 Clocks
 ========
@@ -205,12 +205,11 @@ func       +9.1 ps                 +26.7 ps                 +13.7 ps
 shift      +287.0 ps               +26.7 ps                 +13.7 ps
 ========== ======================= ======================== ========================
 
-Release 1.2 (route-rel13, signoff-rel12) reads +14.5 ps of setup at SS,
-+12.6 ps of hold at SS and +1.1 ps at FF in the func mode, and +323.4 ps
-of setup at SS in the shift mode. Its release run failed the electrical
-check: four pins inside the block reach 0.363 ns of slew at SS against
-0.32 ns, and ``ras_ready`` enters logic without an input buffer, so its
-input pin capacitance is that of an AO21x2 gate rather than a buffer.
+Release 1.2 (route-rel14, signoff-rel14) reads +12.9 ps of setup at SS,
++9.3 ps of hold at SS and +2.0 ps at FF in the func mode, and +342.3 ps
+of setup at SS in the shift mode. Its slews stay under 0.291 ns at SS,
+and every port, ``ras_ready`` included, meets a buffer or inverter of
+its own, so each input's pin capacitance is that of one small cell.
 
 4.2 Pins
 --------
@@ -275,8 +274,8 @@ one point a bump, on a crossing 2.16%                      2.37%                
 =============================== ========================== ========================== =======
 
 Release 1.2 draws less, and its drop with the 16 um pad is 1.31% on VDD
-and 1.45% on VSS (signoff-rel12); with one point a bump it is VDD 2.12%, VSS 2.32%
-(own-rel13).
+and 1.45% on VSS (signoff-rel14); with one point a bump it is VDD 2.13%,
+VSS 2.32% (own-rel14).
 
 The one-point figures come from ``make ir-one-point`` on route-final6,
 the release layout before the routed-layout repair resized four clock
@@ -306,9 +305,9 @@ idle      clocks running, no traffic                       162.2 mW; 3.7% of    
                                                            full-load cell power
 ========= ================================================ ========================== ============
 
-Release 1.2 draws 228.7 mW at full load, 68.9 mW of it in standard
-cells, with partial load at 43.2% (189.1 mW) and idle at 3.9% (161.9 mW)
-of that (own-rel13).
+Release 1.2 draws 229.0 mW at full load, 69.3 mW of it in standard
+cells, with partial load at 43.1% (189.2 mW) and idle at 3.9% (162.0 mW)
+of that (own-rel14).
 
 Under the frozen RTL full load drew 230.7 mW, 70.8 mW of it in standard
 cells, with partial load at 41.8% and idle at 3.6%. At one unclipped

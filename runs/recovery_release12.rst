@@ -1,5 +1,5 @@
 ===================================================
-Power and area recovery, release 1.2 (route-rel13)
+Power and area recovery, release 1.2 (route-rel14)
 ===================================================
 
 Release 1.2 is a second implementation of release 1.1's RTL (rtl/ with
@@ -34,6 +34,9 @@ route-rel12    threshold swaps by slack, clock network and  24,524    1,393    +
 route-rel13    release 1.1's pins, held through pin         24,518    1,202    +2.4      +3.4     23.9%  68.9 mW
                placement; swap allowance 1 ps (clean clone
                of 97a73d7)
+route-rel14    port buffers, router clean-up, late clock    24,657    1,593    +4.7      +3.4     23.5%  69.3 mW
+               leaves and slew mended on the routed layout
+               (clean clone of 3a2eac2, section 8)
 ============== ============================================ ========= ======== ========= ======== ====== =========
 
 The cell area counts standard cells and taps, as sign-off's
@@ -153,6 +156,9 @@ own constraints the fresh timing of route-rel13 reads +2.4 ps.
 7 Results
 =========
 
+This section gives route-rel13 and its release run, which failed.
+Section 8 gives the mended flow and its layout, route-rel14.
+
 The cells of route-rel13 by function are listed below beside release
 1.1's (tests/checks/cell_census.py on each routed DEF).
 
@@ -230,17 +236,161 @@ buffer slot 11, 38 to 43.3 ps after the mean behind a BUFx12f leaf
 buffer, a level-two buffer 40 um away over a 96 um net, and a clock
 gate whose output net spans 261 um.
 
-8 Not done
+8 Mending after the release run
+===============================
+
+The release run of route-rel13 failed on slew and on the port buffer of
+``ras_ready``, and the project's clock report failed on a late gated
+leaf. Four routed-layout steps were added to the release 1.2 flow, each
+from its cause. They run after release 1.1's routed repair, in the order
+below (flow/recovery/route_eco.tcl). The same flow then built
+route-rel14 in a clean clone of 3a2eac2 (``make signoff``).
+
+- Port buffers. With the weak cells free the placement stage buffers the
+  ports with HB1xp67 cells, and on route-rel13 the timed global
+  placement made the one behind ``ras_ready`` an inverter, which the
+  placement repair then folded into an AO21x2. A hook that keeps each
+  port's buffer (tools/port_policy.tcl) is sourced before every stage
+  that places or repairs, but the same fold still happened with it. So
+  flow/recovery/port_buffers.tcl gives an input whose net reaches
+  anything but one buffer or inverter a BUFx3 at its pin, after the
+  routed repair and again after the clock step. On route-rel14 only
+  ``ras_ready`` needed one (``port_buffer55650``). A first version that
+  counted only buffers put 37 new buffers in front of inputs whose one
+  load was an inverter, which sign-off accepts.
+- Slew. The four pins over the limit were HB1xp67 repair buffers that
+  the swaps had made RVT. Each swapped cell whose nets come above
+  300 ps at the slow corner in the stage's timer, which reads these
+  slews above sign-off (378.7 against 362.6 ps at the worst pin), is
+  swapped back. Seven cells went back (worst 350.8 ps), and the stage
+  then counted no slew violation.
+- Router violations. The new placement left two M2 end-of-line
+  violations beside a register pin after the first detailed route, and
+  every later round kept them. Routing the nets of the report again
+  did not clear them. flow/recovery/route_clean.tcl gives the cells
+  named in the report two sites of room and routes their nets again,
+  after which the router reported none.
+- Late clock leaves. On route-rel14 before the step, the leaves of the
+  clip engine's slot-15 clock gate came up to 39.9 ps after the register
+  mean and three leaves of a clip datapath gate (26 to 40 registers each)
+  30.7 to 32.1 ps, derates included. flow/recovery/clock_eco.tcl moves
+  the highest cell above a late leaf whose registers the estimate keeps
+  within 25 ps once it is fed from one level up, one cell a round onto
+  each net, and splits a late leaf on a clock gate in two when no move
+  fits. On route-rel14 it moved the slot-15 gate onto the input net of
+  its driver and split the three datapath leaves in one round. The hold
+  that this took to -5.2 ps at FF was repaired to +3.4 ps.
+
+The step's log on route-rel14:
+
+.. code-block:: text
+
+   CLOCK ECO round 1: register mean 349.3 ps, latest +39.9 ps, earliest -18.7 ps, SRAM clock pins 32.8 to 53.3 ps ahead
+   CLOCK ECO: u_clip_engine.g_buffer\[15\].u_gate.u_icg (registers +12.4 to +39.9 ps, for leaf clkbuf_leaf_6__035400_) fed from the input net of clkbuf_leaf_18__035294_, estimate -21.4 to +6.1 ps
+   CLOCK ECO: leaf clkbuf_leaf_5__035365_ split, 13 of 26 registers to clkbuf_leaf_5__035365__split
+   CLOCK ECO: leaf clkbuf_leaf_7__035365_ split, 20 of 40 registers to clkbuf_leaf_7__035365__split
+   CLOCK ECO: leaf clkbuf_leaf_6__035365_ split, 14 of 28 registers to clkbuf_leaf_6__035365__split
+   CLOCK ECO end: register mean 349.7 ps, latest +26.7 ps, earliest -19.2 ps, SRAM clock pins 33.3 to 53.8 ps ahead
+
+The clock step was found in five trial builds of the same placement,
+each judged by the registers' deviation from the mean with derates, as
+the step reads it. The table gives the latest register after the step.
+
+=========== ======================================================== ===========
+Trial       Clock step                                               Latest
+=========== ======================================================== ===========
+t1          the latest leaf of each late parent fed from one level   +32.4 ps
+            up; else the parent made one size larger (BUFx12f to
+            BUFx16f to BUFx24)
+t2          the lowest cell that fits moved up; else every late leaf +55.7 ps
+            split in two
+t3          as t2, leaves split only on a clock gate                 +26.4 ps
+t4          the highest cell that fits, one a round onto each net    +26.8 ps
+route-rel14 t4 with the router violations cleared first              +26.7 ps
+=========== ======================================================== ===========
+
+In t1 the larger parents loaded the long net in front of them and took
+their late leaf from +27.0 to +27.6 and +32.1 ps. In t2 five leaves split
+behind one level-two buffer loaded its net, and all ten halves came 34
+to 56 ps late. In t3 five leaves of one buffer moved onto its input net
+in one round, which left the buffer without loads and made the net
+late, and only the third round came back within the bound. Larger late
+leaves were also timed on t1 without routing: three leaves of the
+datapath gate as BUFx16f and BUFx24 took the latest register from 30.8
+to 33.3 and 38.6 ps.
+
+The figures of route-rel13 and route-rel14 are given below. The flow's
+figures come from its logs, the sign-off figures from the release runs
+signoff-rel12 and signoff-rel14, and the rest from the own checks
+own-rel13 and own-rel14.
+
+============================== ====================== ======================
+Figure                         route-rel13            route-rel14
+============================== ====================== ======================
+slew over 0.32 ns at SS        4 pins, up to 0.363 ns 0 pins, up to 0.291 ns
+``ras_ready`` input            AO21x2 directly        BUFx3 at its pin
+router violations              0                      0 (2 before clean-up)
+registers from the mean        43.3 ps                25.5 ps
+SRAM pins ahead of the mean    28.9 to 50.0 ps        31.7 to 51.2 ps
+standard-cell area             24,518.3 um2           24,657.0 um2
+hold buffers                   1,202                  1,593
+SLVT                           23.9%                  23.5%
+flow setup SS, hold FF         +2.4 ps, +3.4 ps       +4.7 ps, +3.4 ps
+sign-off setup SS, hold FF     +14.5 ps, +1.1 ps      +12.9 ps, +2.0 ps
+power in all                   228.7 mW               229.0 mW
+standard-cell power, full load 68.9 mW                69.3 mW
+============================== ====================== ======================
+
+The placement differs from route-rel13's
+because the port hook is sourced before global placement. It has
+139 um2 more of standard cells, most of them setup repair and inverter
+remap (15,839 and 6,367 cells against 15,306 and 5,250), and 391 more
+hold buffers. Area, power and hold buffers stay within their targets.
+
+``make signoff`` in a clean clone of 3a2eac2 (signoff-rel14), whose
+build folder held a copy of the release 1.0 and ECO builds, built
+route-rel14 in 8 minutes (DEF SHA-256 ``1423f1df...``, equal to the
+trial build's and to CI run ci14's) and ran the whole sign-off with the
+release bars from 17:15 to 18:31 (1 h 16 min, -j 4). Its record check
+judged route-rel14 against the rows of record-rel12 and record-size.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 1192 s
+         slew/func/SS pass 0 pins over; worst rebuffer18977/Y 0.2912 ns (at most 0.32)
+         port_buffers pass 0 ports meet logic with no buffer or pad between
+   PASS  slack        36 of 36 items passed, 1202 s
+         setup/func/SS pass 0.012932 ns (at least 0)
+         hold/func/FF pass 0.002007 ns (at least 0)
+   PASS  frozen       4 of 4 items passed, 368 s
+   PASS  goals        6 of 6 items passed, 0 s
+         cell_area_um2 pass 24657 (at most 25090)
+         power_mw pass 229.04 (at most 230.7)
+   PASS  record       32 of 32 items passed, 0 s
+   SIGNOFF PASS csu_recovery: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The own checks on route-rel14 are listed in the README, section 1.
+
+9 Not done
 ==========
 
-- Release 1.2 is not signed off (section 7). The slew repair after the
-  swaps, the port buffers kept through the placement repair and a clock
-  repair of the late leaf were not made, and no whole run followed.
-- The record was written on route-rel12, not on the release layout.
+- The record of the configuration was written on route-rel12 (record-rel12
+  and record-size) and not written again on route-rel14; the release run
+  of route-rel14 judged its figures against it.
 - Synthesis clock gating of the 16,592 enable multiplexers, the largest
   power step left, was not tried.
-- Only one placement of release 1.2 with frozen pins was routed; the
-  clock and slew misses were not checked against a second draw.
+- The clock step was worked out on one placement (five trial builds of
+  route-rel14's placement). Its bound of 25 ps and its split size of 12
+  registers were not tried on a second draw. Its estimate leaves out the
+  load that a move adds to the net above, it undoes no round, and the
+  flow goes on when the registers end outside its bound, which only the
+  clock report then shows.
+- The port step looks at input ports only. The output ports keep the
+  placement stage's buffers, which sign-off's port check passed on
+  route-rel13 and route-rel14.
+- The port policy of the layout tool did not keep the buffer behind
+  ``ras_ready`` through the timed global placement; the routed-layout
+  step puts one back.
 - The hold figures of the hold-buffer table count cells by the names
   that the repair gives them; the setup repair at global route removed
   some of them again, and hold was then met by other cells.

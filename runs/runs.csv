@@ -66,3 +66,14 @@ signoff-rel12,e8ae969,route,14.5,0,1.1,0,0,58378,make signoff in a clean clone (
 record-size,9555a00,route,,,,,,58378,signoff --only size --record on route-rel13: synth_cells 148081 written to runs/signoff.csv
 own-rel13,e8ae969,route,,,,,,58378,own checks on route-rel13 beside the release run: all pass but the clock report (43.3 ps after the mean against 30); power 68.9 mW in cells (partial 43.2% idle 3.9%); one point a bump VDD 2.12% VSS 2.32%; 1202 hold buffers; SLVT 23.9%
 clock-eco-trial,uncommitted,route,,,,0,0,58378,on a copy of route-rel13: leaf clkbuf_leaf_8__035396_ fed from the clock gate's net _035396_ instead of its level-two buffer; 2 nets rerouted (router 0); latest register 30.7 ps after the mean (u_mbist.bist_fail[8]) against 43.3 before; not in the flow
+rel14-t1,uncommitted,route,4.7,0,3.0,0,2,58378,trial of the mended flow (port hook before placement): 37 port buffers as inverters were not yet taken for repeaters; slew take-back 7 cells; clock step with the latest leaf one level up or else a larger parent: latest register +32.4 ps with derates; 2 router violations
+rel14-t2,uncommitted,route,4.7,0,3.0,0,2,58378,trial: lowest cell moved up with the early side held 5 ps inside the bound; else every late leaf split: latest register +55.7 ps with derates (ten halves behind one buffer 34 to 56 ps late)
+rel14-t3,uncommitted,route,4.7,0,3.3,0,2,58378,trial: lowest cell moved up; leaves split only on a clock gate: five leaves moved onto one net per round left two buffers without loads; latest register +26.4 ps with derates after three rounds
+rel14-t4,uncommitted,route,4.7,0,3.2,0,2,58378,trial: highest cell moved up and one move a round onto each net: latest register +26.8 ps with derates after one round; 2 router violations (M2 end-of-line beside a register pin)
+rel14-t5,uncommitted,route,4.7,0,3.2,0,2,58378,trial: the nets of the router's report routed again before the routed steps: the 2 violations stayed
+rel14-t6,uncommitted,route,4.7,0,3.4,0,0,58378,trial: the cells of the router's report given two sites of room and their nets routed again: router 0; clock report 25.5 ps (limit 30); signoff --only electrical: slew and port buffers pass (13 of 16 items; the 3 failures were the stale pending rows)
+rel14-t7,51dd681,route,4.7,0,3.4,0,0,58378,trial with the split leaf's net renamed (a cell and a net of one name had stopped sign-off's equivalence in the first start of signoff-rel14): signoff --only equiv pass; recovery-equivalence EQUIVALENT; DEF 1423f1df...
+route-rel14,3a2eac2,route,4.7,0,3.4,0,0,58378,release 1.2 layout built by make signoff in a clean clone of 3a2eac2 in 8 min: DEF SHA-256 1423f1df... (equal to rel14-t7 and ci14); 24657 um2 of cells; 1593 hold buffers; clock step: slot-15 gate moved up and three datapath leaves split
+ci14,3a2eac2,route,4.7,0,3.4,0,0,58378,.ci/run from a clean clone with an empty HOME beside the release run: 10 of 10 steps passed in 15 min 47 s; recovery DEF equal to route-rel14's
+signoff-rel14,3a2eac2,route,12.9,0,2.0,0,0,58378,make signoff in a clean clone on route-rel14: SIGNOFF PASS csu_recovery (30 passed with the release bars; record 32 of 32 against record-rel12 and record-size); frozen 0 changes; goals pass (24657 um2 and 229.04 mW); drop VDD 1.31% VSS 1.45%; whole run 1 h 16 min
+handoff-rel14,3a2eac2,route,,,,,,58378,make handoff on route-rel14 (the rel14-t7 tree at 3a2eac2): 44 checks passed in 5 min 57 s; LEF abstract byte-identical to route-rel13's and so to release 1.1's
