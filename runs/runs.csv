@@ -75,6 +75,6 @@ rel14-t6,uncommitted,route,4.7,0,3.4,0,0,58378,trial: the cells of the router's 
 rel14-t7,51dd681,route,4.7,0,3.4,0,0,58378,trial with the split leaf's net renamed (a cell and a net of one name had stopped sign-off's equivalence in the first start of signoff-rel14): signoff --only equiv pass; recovery-equivalence EQUIVALENT; DEF 1423f1df...
 route-rel14,3a2eac2,route,4.7,0,3.4,0,0,58378,release 1.2 layout built by make signoff in a clean clone of 3a2eac2 in 8 min: DEF SHA-256 1423f1df... (equal to rel14-t7 and ci14); 24657 um2 of cells; 1593 hold buffers; clock step: slot-15 gate moved up and three datapath leaves split
 ci14,3a2eac2,route,4.7,0,3.4,0,0,58378,.ci/run from a clean clone with an empty HOME beside the release run: 10 of 10 steps passed in 15 min 47 s; recovery DEF equal to route-rel14's
-signoff-rel14,3a2eac2,route,12.9,0,2.0,0,0,58378,make signoff in a clean clone on route-rel14: SIGNOFF PASS csu_recovery (30 passed with the release bars; record 32 of 32 against record-rel12 and record-size); frozen 0 changes; goals pass (24657 um2 and 229.04 mW); drop VDD 1.31% VSS 1.45%; whole run 1 h 16 min
+signoff-rel14,3a2eac2,route,12.9,0,2.0,0,0,58378,make signoff in a clean clone on route-rel14: SIGNOFF PASS csu_recovery (30 passed with the release bars; record 32 of 32 against record-rel12 and record-size); frozen 0 changes; goals pass (24657 um2 and 229.04 mW); drop VDD 1.31% VSS 1.45%; whole run 1 h 16 min; its own checks then all passed in 70 min (clock report 25.5 ps; 1593 hold buffers; power ratios 43.1% and 3.9% of 69.3 mW; one point 2.13% and 2.32%); make signoff 2 h 35 min with the build
 handoff-rel14,3a2eac2,route,,,,,,58378,make handoff on route-rel14 (the rel14-t7 tree at 3a2eac2): 44 checks passed in 5 min 57 s; LEF abstract byte-identical to route-rel13's and so to release 1.1's
 own-rel14,3a2eac2,route,,,,,,58378,own checks on route-rel14 (the rel14-t7 tree at 3a2eac2 with the same DEF) beside the release run in 68 min: all pass; clock report 25.5 ps (SRAM leads 31.7 to 51.2 ps); cells 69.3 mW at full load (partial 43.1% idle 3.9%); one point a bump VDD 2.13% VSS 2.32%; 1593 hold buffers; SLVT 23.5%
