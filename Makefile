@@ -165,9 +165,9 @@ function: $(RESULTS)/6_final.gds
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants,placement,goals -j $(NUM_CORES) --out build/signoff/function
 
 # Every step runs, so that one report shows all that failed. CI builds the
-# newest release, 1.3; the frozen releases are rebuilt by make signoff.
-CI_STEPS = unit check-fixtures gating-place gating-early gating-floorplan-check floorplan-check-fixture \
-           gating-route-check route-check-fixture gating-equivalence gating-bench
+# newest release, 1.4; the frozen releases are rebuilt by make signoff.
+CI_STEPS = unit check-fixtures mend-place mend-early mend-floorplan-check floorplan-check-fixture \
+           mend-route-check route-check-fixture mend-equivalence mend-bench bench-pipes-ci
 
 ci:
 	@passed=0; failed=0; \
@@ -446,12 +446,12 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff-run own-checks ir-one-point signoff-1.3 signoff-1.2 signoff-1.1 signoff-1.0
 
-# make signoff signs off one release: its layout (releases 1.2 and 1.3 also
+# make signoff signs off one release: its layout (releases 1.2 to 1.4 also
 # need the ECO layout, whose DEF their frozen table starts from), its whole
 # sign-off run and every own check on that layout. Two whole runs do not
 # fit in the machine's 47 GB side by side (the ECO run's own process was
 # killed at 14 GB), so releases are signed off one at a time.
-RELEASE ?= 1.3
+RELEASE ?= 1.4
 
 signoff: signoff-$(RELEASE)
 
@@ -815,14 +815,167 @@ gating:       $(GATING)/6_final.gds
 
 
 # ----------------------------------------------------------------------------
+# Release 1.4: vertex queue and output pool mends
+# ----------------------------------------------------------------------------
+# Release 1.1's patched copy with a second patch for the RTL and testbench
+# mends, synthesized and laid out with release 1.3's settings and hooks
+# (flow/mend). Releases 1.0 to 1.3 are built as before.
+MEND_PATCHES  := $(ECO_PATCHES) eco/reset_latency.patch
+MEND          := build/mend
+MEND_SRC      := $(MEND)/src
+MEND_SYNTH    := $(MEND)/synth
+MEND_RESULTS  := $(BUILD)/results/asap7/csu/mend
+MEND_REPORTS  := $(BUILD)/reports/asap7/csu/mend
+MEND_FLOW      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                   DESIGN_CONFIG=$(CURDIR)/flow/mend/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
+                   NUM_CORES=$(NUM_CORES) $(LAYOUT_FLOW_VARS) \
+                   DONT_USE_CELLS='$(RECOVERY_DONT_USE)' \
+                   -o $(CURDIR)/$(MEND_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(MEND_RESULTS)/1_2_yosys.sdc
+MEND_KEEP      = $(foreach file,$(1),-o $(CURDIR)/$(MEND_RESULTS)/$(file).odb -o $(CURDIR)/$(MEND_RESULTS)/$(file).sdc)
+
+STAGE_INPUTS_mend_src       = $(STAGE_INPUTS_eco_src) eco/reset_latency.patch eco/design_json.py
+STAGE_INPUTS_mend_rtl       = $(sort $(wildcard $(MEND_SRC)/rtl/*.sv))
+STAGE_INPUTS_mend_synth     = $(STAGE_INPUTS_gating_synth)
+STAGE_INPUTS_mend_floorplan = $(STAGE_INPUTS_gating_floorplan) flow/mend/config.mk
+STAGE_INPUTS_mend_place     = $(STAGE_INPUTS_gating_place)
+STAGE_INPUTS_mend_cts       = $(STAGE_INPUTS_gating_cts)
+STAGE_INPUTS_mend_route     = $(STAGE_INPUTS_gating_route) flow/mend/route_eco.tcl
+
+.PHONY: mend-sources mend-synth mend-place mend-cts mend-route mend
+
+# The patched copy's design description also lists the new bench runs
+$(MEND)/sources.done: $(STAMPS)/mend_src.sum
+	rm -rf $(MEND_SRC) && mkdir -p $(MEND_SRC)
+	cp -r rtl tb design.json $(MEND_SRC)/
+	for patch in $(MEND_PATCHES); do patch -p1 -s -d $(MEND_SRC) < $$patch || exit 1; done
+	python3 eco/design_json.py $(MEND_SRC)/design.json $(MEND_SRC) > $(MEND)/design.json
+	mv $(MEND)/design.json $(MEND_SRC)/design.json
+	touch $@
+
+# Synthesis follows the copy's RTL alone, so a change of the bench keeps
+# the layout
+$(STAMPS)/mend_rtl.sum: $(MEND)/sources.done
+
+$(MEND_SYNTH)/csu.v: $(STAMPS)/mend_rtl.sum $(STAMPS)/mend_synth.sum | $(MEND)/sources.done
+	@mkdir -p $(@D)
+	python3 -c "import json; print('\n'.join(json.load(open('$(MEND_SRC)/design.json'))['files']))" > $(@D)/files.f
+	$(call run_gating_synthesis,$(@D)/files.f,$(@D))
+	@cat $(@D)/vt_mix.txt
+
+$(MEND_RESULTS)/1_2_yosys.v: $(MEND_SYNTH)/csu.v
+	@mkdir -p $(@D)
+	cp $< $@
+	cp $(SYNTH_SDC) $(MEND_RESULTS)/1_2_yosys.sdc
+
+$(MEND_RESULTS)/2_floorplan.odb: $(MEND_RESULTS)/1_2_yosys.v $(STAMPS)/mend_floorplan.sum
+	rm -f $(MEND_RESULTS)/1_synth.* $(MEND_RESULTS)/[2-6]_*
+	$(MEND_FLOW) floorplan
+
+$(MEND_RESULTS)/3_place.odb: $(MEND_RESULTS)/2_floorplan.odb $(STAMPS)/mend_place.sum
+	rm -f $(MEND_RESULTS)/[3-6]_*
+	$(MEND_FLOW) $(call MEND_KEEP,2_floorplan) place
+	$(MEND_FLOW) $(call MEND_KEEP,2_floorplan) place_repair_timing
+	cp $(MEND_RESULTS)/3_6_place_repair_timing.odb $(MEND_RESULTS)/3_place.odb
+
+$(MEND_RESULTS)/4_cts.odb: $(MEND_RESULTS)/3_place.odb $(STAMPS)/mend_cts.sum
+	rm -f $(MEND_RESULTS)/[4-6]_*
+	$(MEND_FLOW) $(call MEND_KEEP,2_floorplan 3_place) cts
+
+$(MEND_RESULTS)/5_route.odb: $(MEND_RESULTS)/4_cts.odb $(STAMPS)/mend_route.sum
+	rm -f $(MEND_RESULTS)/[5-6]_*
+	$(MEND_FLOW) $(call MEND_KEEP,2_floorplan 3_place 4_cts) route
+
+$(MEND_RESULTS)/6_final.gds: $(MEND_RESULTS)/5_route.odb
+	$(MEND_FLOW) $(call MEND_KEEP,2_floorplan 3_place 4_cts 5_route) finish
+	$(call run_layout_script,flow/write_def.tcl,DESIGN_DB=$(MEND_RESULTS)/6_final.odb DEF_FILE=$(MEND_RESULTS)/6_final.def)
+
+mend-sources: $(MEND)/sources.done
+mend-synth:   $(MEND_RESULTS)/1_2_yosys.v
+mend-place:   $(MEND_RESULTS)/3_place.odb
+mend-cts:     $(MEND_RESULTS)/4_cts.odb
+mend-route:   $(MEND_RESULTS)/5_route.odb
+mend:         $(MEND_RESULTS)/6_final.gds
+
+# Checks of the release 1.4 layout, as those of release 1.3 above
+MEND_CONFIG     := signoff/csu_mend.toml
+MEND_PLACED_DEF := $(BUILD)/mend_placed.def
+MEND_ROUTE      := $(BUILD)/mend_route_report.txt
+MEND_EQUIV      := $(BUILD)/mend_equivalence
+
+.PHONY: mend-early mend-floorplan-check mend-route-check mend-equivalence mend-bench
+
+$(MEND_PLACED_DEF): $(MEND_RESULTS)/3_place.odb
+	$(call run_layout_script,flow/write_def.tcl,DESIGN_DB=$< DEF_FILE=$@)
+
+mend-early: $(MEND_PLACED_DEF)
+	signoff run $(MEND_CONFIG) --early $(MEND_PLACED_DEF) -j $(NUM_CORES) --out build/signoff/mend_early
+
+mend-floorplan-check: $(MEND_PLACED_DEF)
+	python3 tests/floorplan_check.py --def $(MEND_PLACED_DEF) --config flow/config.mk \
+	  --synth-report $(MEND_SYNTH)/cell_area.txt
+
+$(MEND_ROUTE): $(MEND_RESULTS)/6_final.gds
+	$(call run_layout_script,flow/route_report.tcl,FLOW_HOME=$(FLOW_HOME) DESIGN_DB=$(MEND_RESULTS)/6_final.odb \
+	  DESIGN_SDC=$(CURDIR)/constraints/csu_func.sdc DESIGN_SPEF=$(MEND_RESULTS)/6_final.spef REPORT=$@ \
+	  SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)")
+
+mend-route-check: $(MEND_ROUTE)
+	python3 tests/route_check.py --drc $(MEND_REPORTS)/5_route_drc.rpt --report $(MEND_ROUTE)
+
+# The last netlist against the patched RTL, with the hints of the gates
+mend-equivalence: $(MEND_RESULTS)/6_final.gds $(MEND_SYNTH)/csu.v
+	rm -rf $(MEND_EQUIV) && mkdir -p $(MEND_EQUIV)/reference $(MEND_EQUIV)/netlist
+	cp -r $(MEND_SYNTH)/hints $(MEND_EQUIV)/hints
+	$(call write_reference,$(MEND_SYNTH)/files.f,$(MEND_EQUIV)/reference/csu_ref.v)
+	$(call run_layout_script,tools/eq_netlist.tcl,DESIGN_DB=$(MEND_RESULTS)/6_final.odb NETLIST=$(MEND_EQUIV)/netlist/csu_placed.v)
+	$(call write_gating_equivalence_job,$(MEND_EQUIV),csu_placed.v)
+	$(call run_equivalence,$(MEND_EQUIV))
+
+# The testbench on the patched RTL, with its coverage and the mutants
+mend-bench: $(MEND)/sources.done
+	signoff run $(MEND_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/mend_bench
+
+# The whole run of release 1.4 applies the release bars; its figures are
+# recorded beforehand by short runs on the same layout (runs/signoff.csv)
+MEND_SIGNOFF_FLAGS ?= --release
+MEND_CHECK_VARS = LAYOUT=$(MEND_RESULTS) CHECKS=build/checks_mend SIGNOFF_CONFIG=$(MEND_CONFIG) \
+                  DESIGN_JSON=$(MEND_SRC)/design.json BENCH_SOURCES=$(CURDIR)/$(MEND_SRC) POWER_PREFIX=mend_ \
+                  ONE_POINT=build/one_point_mend POWER_RATIO_ARGS='--full-limit-mw 58.9' HOLD_LIMIT=7000
+
+.PHONY: signoff-1.4 signoff-run-mend signoff-run-mend-built own-checks-mend
+
+# The whole run is started without prerequisites: both halves would
+# otherwise rewrite the same stage stamps at once
+signoff-1.4: $(MEND_RESULTS)/6_final.gds eco
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run-mend-built > build/signoff_run_mend.log 2>&1 & run=$$!; \
+	$(MAKE) --no-print-directory own-checks-mend || status=1; \
+	wait $$run || status=1; \
+	tail -5 build/signoff_run_mend.log; \
+	exit $$status
+
+signoff-run-mend: $(MEND_RESULTS)/6_final.gds eco
+	$(MAKE) --no-print-directory signoff-run-mend-built
+
+signoff-run-mend-built:
+	signoff run $(MEND_CONFIG) -j $(SIGNOFF_JOBS) $(MEND_SIGNOFF_FLAGS) --out build/signoff/csu_mend
+
+own-checks-mend: $(MEND_RESULTS)/6_final.gds eco
+	$(MAKE) --no-print-directory own-checks $(MEND_CHECK_VARS) \
+	  OWN_CHECKS="$(OWN_CHECKS) ir-one-point check-hold-buffers hold-report"
+
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 # Every view comes from the routed layout as it stands, so the hand-off never
 # starts the flow: 6_final.odb is its only input that make knows of.
-HANDOFF_DIR_1.3    := build/handoff
+HANDOFF_DIR_1.4    := build/handoff
+HANDOFF_DIR_1.3    := build/handoff_gating
 HANDOFF_DIR_1.2    := build/handoff_recovery
 HANDOFF_DIR_1.1    := build/handoff_eco
 HANDOFF_DIR_1.0    := build/handoff_release10
+HANDOFF_LAYOUT_1.4 := $(MEND_RESULTS)
 HANDOFF_LAYOUT_1.3 := $(GATING)
 HANDOFF_LAYOUT_1.2 := $(RECOVERY)
 HANDOFF_LAYOUT_1.1 := $(ECO_RESULTS)
@@ -941,22 +1094,25 @@ $(HANDOFF_CHECKS)/netlist.txt: $(HANDOFF)/csu_pg.v
 # Throughput and latency at a pipe count
 # ----------------------------------------------------------------------------
 # PIPES is a package parameter, which no parameter override of the top
-# reaches, so the bench is built with a copy of the package that sets it
-PIPES       ?= 3
-BENCH_PIPES := build/bench_pipes$(PIPES)
-BENCH_RUNS  := throughput latency
+# reaches, so the bench of the newest release is built with a copy of its
+# package that sets it
+PIPES        ?= 3
+BENCH_PIPES  := build/bench_pipes$(PIPES)
+BENCH_RUNS   := throughput latency reset_vertex
+BENCH_RTL     = $(shell python3 -c "import json; print(' '.join(f for f in json.load(open('$(MEND_SRC)/design.json'))['files'] \
+                  if not f.endswith('/csu_pkg.sv')))")
 
-.PHONY: bench-pipes
+.PHONY: bench-pipes bench-pipes-ci
 
-bench-pipes:
+bench-pipes: $(MEND)/sources.done
 	@mkdir -p $(BENCH_PIPES)
-	sed 's/^\( *parameter int PIPES *= *\)[0-9]*;/\1$(PIPES);/' rtl/csu_pkg.sv > $(BENCH_PIPES)/csu_pkg.sv
+	sed 's/^\( *parameter int PIPES *= *\)[0-9]*;/\1$(PIPES);/' $(MEND_SRC)/rtl/csu_pkg.sv > $(BENCH_PIPES)/csu_pkg.sv
 	@grep -q '^ *parameter int PIPES = $(PIPES);' $(BENCH_PIPES)/csu_pkg.sv \
-	  || { echo "bench-pipes: PIPES not found in rtl/csu_pkg.sv"; exit 1; }
+	  || { echo "bench-pipes: PIPES not found in csu_pkg.sv"; exit 1; }
 	@echo "bench-pipes: build ($(BENCH_PIPES)/build.log)"
 	@$(UNIT_SIM) --timescale 1ns/1ps --top-module csu_tb -Mdir $(BENCH_PIPES) -o bench \
-	  $(BENCH_PIPES)/csu_pkg.sv $(filter-out rtl/csu_pkg.sv,$(RTL_FILES)) tb/macros/*.v tb/cells/*.v \
-	  tb/csu_tb_reset_model.sv tb/csu_tb.sv > $(BENCH_PIPES)/build.log 2>&1 \
+	  $(BENCH_PIPES)/csu_pkg.sv $(BENCH_RTL) $(MEND_SRC)/tb/macros/*.v $(MEND_SRC)/tb/cells/*.v \
+	  $(MEND_SRC)/tb/csu_tb_reset_model.sv $(MEND_SRC)/tb/csu_tb.sv > $(BENCH_PIPES)/build.log 2>&1 \
 	  || (tail -20 $(BENCH_PIPES)/build.log; exit 1)
 	@status=0; \
 	for run in $(BENCH_RUNS); do \
@@ -968,3 +1124,11 @@ bench-pipes:
 	    echo "bench-pipes: $$run failed or did not finish (exit $$code, $(BENCH_PIPES)/$$run.log)"; status=1; \
 	  fi; \
 	done; exit $$status
+
+# The sign-off bench runs at the built pipe count, so CI also runs the
+# timing runs at the planned three pipes and at four
+bench-pipes-ci:
+	@status=0; \
+	$(MAKE) --no-print-directory bench-pipes PIPES=3 || status=1; \
+	$(MAKE) --no-print-directory bench-pipes PIPES=4 || status=1; \
+	exit $$status
