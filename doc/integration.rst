@@ -101,7 +101,13 @@ Release 1.2 is signed off by run signoff-rel14 (doc/release_history.rst, section
 ========
 
 The block has two clocks, which are asynchronous to each other. They may
-come from unrelated sources. The clocks of each mode are given below.
+come from unrelated sources. Either clock may run at any frequency up to
+its target, provided that ``clk`` runs at least 0.4 times as fast as
+``pclk`` (80 MHz at the nominal ``pclk``). A commit or BIST request that
+presetn withdraws stays low for at least 5 ``pclk`` cycles, and the core
+must see it low for 2 ``clk`` cycles, or it could finish a drain that the
+reset dropped after software has written the shadows again. The clocks of
+each mode are given below.
 
 =========== ====== =========== ============ ======================================
 SDC clock   Port   func        shift        Use
@@ -194,13 +200,18 @@ rst_n alone  ``vtx_ready``, ``tri_ready`` and ``ras_valid`` go low from the
              3rd edge, also while a packet is offered, which is then
              withdrawn. Every triangle and packet in flight is lost and the
              active configuration returns to its defaults. The position
-             cache keeps its contents, except slots written in the last two
-             cycles. A commit or BIST request still pending from the APB
+             cache keeps its contents and every vertex write accepted
+             before the 1st edge that samples rst_n low. A write accepted
+             from that edge until the ports close may be lost. BIST_DONE,
+             BIST_PASS and BIST_FAIL are unchanged. A commit or BIST
+             request still pending from the APB
              side is carried out after the reset, and the ports stay closed
              until it is done. The APB port goes on working.
 presetn      ``apb_pready`` is low while the APB domain is in reset. A
-alone        commit that the core has already started is completed, and one
-             that it has not seen is dropped. A BIST request is dropped, and
+alone        commit stands only if the core copied the shadows before it saw
+             the request withdrawn. Otherwise it is dropped and the ports
+             reopen, so a commit is taken whole or not at all, and software
+             commits again after presetn. A BIST request is dropped, and
              BIST_DONE, BIST_PASS and BIST_FAIL read zero afterwards. The
              busy bits of STATUS read one until the handshake is idle. The
              shadow registers keep their contents. Traffic on the core
@@ -455,10 +466,11 @@ BIST runs March C- on all 22 macros in parallel. It is started by writing
 1 to bit 1 (BIST_START) of CONTROL at 0x008. The core then closes both
 input ports, drains every accepted triangle until its packets have left,
 and runs the march. The march walks 256 addresses in six elements and
-takes 2,560 core cycles, 2.13 us at 1.2 GHz. From the CONTROL write to
-STATUS showing done, the test takes 2,643 core cycles (2.20 us) on an
-idle block, from the write to BIST_BUSY clear, in the top-level
-testbench; triangles in flight add their drain time. A second start or
+takes 2,560 core cycles, 2.13 us at 1.2 GHz. On an idle block at the
+nominal clocks, every STATUS read whose setup phase begins 2,643 core
+cycles (2.20 us) or more after the ``pclk`` edge that completes the
+CONTROL write returns BIST_BUSY at 0. Triangles in flight add their drain
+time. A second start or
 a commit during a BIST is refused with PSLVERR, a shadow write is taken,
 and the position cache holds no valid vertex afterwards (Ganzhou-CSU
 interface document, section 3). The result is read from the registers below.

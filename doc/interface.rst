@@ -113,18 +113,21 @@ Slot rewrite after acceptance              A slot may be rewritten from the edge
                                            that reads it is accepted. That triangle sees the old value.
 Triangle reading a slot never written      The triangle reads whatever the cache holds (after reset or BIST this
                                            is undefined).
-Commit against traffic                     Both input ports close within two edges of the synchronized request.
+Commit against traffic                     No transfer is accepted after the 4th clk edge that follows the pclk
+                                           edge completing the CONTROL write, until the ports reopen.
                                            Every triangle accepted before they close is finished with the old
                                            configuration and its packets are sent. The new configuration applies
                                            to every triangle accepted after the commit. Vertex writes wait too,
                                            because a steady vertex stream would otherwise hold the commit off.
-BIST against traffic                       Both input ports close, every accepted triangle is finished and its
-                                           packets are sent, then the march test runs. The position cache holds
-                                           no valid vertex afterwards.
+BIST against traffic                       No transfer is accepted after the 4th clk edge that follows the pclk
+                                           edge completing the CONTROL write, until the ports reopen. Every
+                                           accepted triangle is finished and its packets are sent, then the
+                                           march test runs. The position cache holds no valid vertex afterwards.
 Commit or BIST start while either is busy  Refused with PSLVERR, no effect.
 Shadow write while a commit is busy        Refused with PSLVERR, no effect. Shadow writes during a BIST are taken.
 Core reset alone (rst_n)                   See 5.2. Everything in flight in the core is lost.
-APB reset alone (presetn)                  See 5.3. Traffic goes on. A commit in progress in the core finishes.
+APB reset alone (presetn)                  See 5.3. Traffic goes on. A commit stands only if the core copied the
+                                           shadows before it saw the request withdrawn.
 Both resets                                Both of the above. After both end the block is as after power-up,
                                            except the shadow registers, which keep their contents, and a
                                            commit that the core had seen before its reset, which may still be
@@ -140,6 +143,8 @@ Both resets                                Both of the above. After both end the
 The registers are 32 bits wide at the byte addresses below. An access to
 any other address gets PSLVERR and reads as zero. PREADY is high, with no
 wait states, except while the APB domain is in reset. PPROT is ignored.
+Bits that no table lists read as zero, and writes ignore them. The Reset
+column gives the value after presetn.
 
 ======= =========== ==== ============ ===========================================================
 Address Name        Type Reset        Function
@@ -155,15 +160,15 @@ Address Name        Type Reset        Function
 0x020   VP_OFFSET_X RW   not reset    viewport offset in x, pixels, FP32 (active default 0.0)
 0x024   VP_OFFSET_Y RW   not reset    viewport offset in y, pixels, FP32 (active default 0.0)
 0x028   CULL        RW   not reset    bit 0 cull back faces, bit 1 cull front faces
-                                      (active default 0); bits 31:2 read as zero
+                                      (active default 0)
 0x02C   W_FLOOR     RW   not reset    w floor, FP32 (active default 2^-20 = 0x3580_0000)
 ======= =========== ==== ============ ===========================================================
 
 Registers GB_X to W_FLOOR are shadows. Writes honour PSTRB, and reads
 return the shadow. The core uses active copies, which rst_n sets to the
 defaults in the table and a commit loads from the shadows. presetn leaves
-the shadows unchanged. GB_X and GB_Y must be positive normal values, and
-W_FLOOR must be positive.
+the shadows unchanged. GB_X, GB_Y and W_FLOOR must be positive normal
+values.
 
 4.2 STATUS
 ----------
@@ -308,14 +313,14 @@ that synchronizer, so a port closes and reopens on a clock edge. The
 timing in edges of the domain's clock after the pin changes is given
 below.
 
-================================= ============= =============
-Event                             After falling After rising
-================================= ============= =============
-ports close (ready and valid low) 3rd edge      -
-internal reset asserted           4th edge      -
-internal reset released           -             4th edge
-ports open                        -             5th edge
-================================= ============= =============
+============================================================================= ============= =============
+Event                                                                         After falling After rising
+============================================================================= ============= =============
+ports close (ready and valid low)                                             3rd edge      -
+internal reset asserted                                                       4th edge      -
+internal reset released                                                       -             4th edge
+ports open (vtx_ready and tri_ready high unless a commit or BIST is pending)  -             5th edge
+============================================================================= ============= =============
 
 The first edge that samples the new level of the pin counts as the 1st.
 The internal reset lasts exactly as many cycles as the pin was low.
@@ -338,10 +343,12 @@ that hold power-up values.
 5.2 Core reset alone
 --------------------
 
-The core's ports close, every triangle and packet in flight is lost, the
-active configuration returns to its defaults and the position cache keeps
-its contents but no guarantee is given for slots written within the last
-two cycles. A commit or BIST request that is still pending from the APB
+The core's ports close, every triangle and packet in flight is lost and
+the active configuration returns to its defaults. The position cache
+keeps its contents and every vertex write accepted before the 1st edge
+that samples rst_n low. A write accepted from that edge until the ports
+close may be lost. rst_n alone leaves BIST_DONE, BIST_PASS and BIST_FAIL
+unchanged. A commit or BIST request that is still pending from the APB
 side is carried out after the reset ends, and the ports stay closed until
 it has been, rather than opening on the 5th edge.
 
@@ -350,7 +357,8 @@ it has been, rather than opening on the 5th edge.
 
 PREADY is low while the APB domain is in reset. The request flags return
 to idle and the busy flags read busy until the handshake is idle. A commit
-that the core has already started is completed, and one that it has not
-seen is dropped, so a commit is taken whole or not at all. A BIST request
+stands only if the core copied the shadows before it saw the request
+withdrawn. Otherwise it is dropped and the ports reopen, so a commit is
+taken whole or not at all, and software commits again after presetn. A BIST request
 is dropped, and BIST_DONE, BIST_PASS and BIST_FAIL read zero after the
 reset, also after a finished test. Traffic is not affected.

@@ -73,10 +73,15 @@ leaves. Three read cycles are at least one pipe turn, so a worst-case
 triangle moves every later dispatch by its read cycles.
 
 A packet that waits in the pool costs a write, a read and a cycle to
-capture, and its reads can lose cycles to packet writes in the same bank.
-A triangle admitted under the second rule therefore never follows a
-waiting packet. Without a clipped triangle ahead every packet reaches the
-output queue in API order and bypasses the pool.
+capture, two cycles more than the bypass, and its read can lose a cycle to
+a packet write in the same bank. The second rule admits nothing while a
+packet waits, but it decides two edges ahead, so a rasterizer stall in the
+cycles between the decision and the load can still put waiting packets
+ahead of the triangle. The pool then sends one packet a cycle (3.3), so
+the triangle is late by the stall, the two cycles and a lost read, at
+most 6 of the 9 cycles that the path leaves. Without a clipped triangle
+or such a stall ahead every packet reaches the output queue in API order
+and bypasses the pool.
 
 2.3 Clipped triangle ahead
 --------------------------
@@ -126,9 +131,15 @@ while its bank has a spare slot beyond those held.
 A setup pipe cannot wait, so its packet write wins the bank and a
 retirement read of a waiting packet moves to the next cycle. Since writes
 in consecutive cycles go to different banks, each read of a waiting
-packet loses at most one cycle. Under the admission rule no packet waits
-ahead of a timed triangle, so these losses affect only triangles behind a
-clipped triangle or behind rasterizer back-pressure.
+packet loses at most one cycle.
+
+A read is issued while the skid behind the output register is empty, and
+its data enters the output register or the skid one cycle later. Data
+that finds the skid full stays on the macro's output, which holds it
+because the bank is not read again before the skid empties. The pool
+therefore sends one packet a cycle for as long as the rasterizer takes
+one, and the output falls behind the pipes only by the cycles that the
+rasterizer stalls.
 
 4 Descriptors
 =============

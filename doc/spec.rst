@@ -82,7 +82,8 @@ behind ``csu_sync``.
 An unclipped triangle that has no clipped triangle ahead of it when it is
 loaded into its input register must reach the rasterizer within 48
 cycles, counted from that edge to the edge on which the rasterizer accepts
-its packet with ``ras_ready`` held high. A clipped triangle is ahead when
+its packet, with ``ras_ready`` high on every edge from the load edge to the
+acceptance. A clipped triangle is ahead when
 it was accepted earlier and its last packet is accepted by the rasterizer
 at or after the edge that loads the triangle. When the clipped triangle
 sends no packet, the first packet of a later triangle takes its place.
@@ -115,7 +116,8 @@ cycles, and never stalls. The dispatcher sends at most one triangle per
 cycle, fanned triangles first, to the lowest-numbered ready pipe, and only
 when it holds a free packet slot. With three pipes and the three vertices
 of each triangle in three different banks, one unclipped triangle is
-accepted every cycle, and with P pipes P triangles every three cycles.
+accepted every cycle, and with P pipes min(P, 3) triangles every three
+cycles.
 The throughput goal is judged per pipe and scaled to three pipes.
 
 The clip engine emits one clipped vertex every two cycles. Full load is a
