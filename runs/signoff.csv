@@ -89,6 +89,37 @@ csu_eco,synth_cells,151271
 csu_eco,timed_endpoints,138378
 csu_eco,unclipped_tri_per_kcycle_at_three_pipes,1000
 csu_eco,wire_length_um,1.2614e+06
+csu_mend,bench_clip_cycles_per_vertex,15
+csu_mend,bench_clip_cycles_per_vertex_stress,1.877
+csu_mend,bench_cycles,6532
+csu_mend,bench_fullload_tri_per_kcycle,310
+csu_mend,bench_idle_cycles,4000
+csu_mend,bench_idle_end_ns,3424.98
+csu_mend,bench_idle_start_ns,92.984
+csu_mend,bench_partial_arrival_per_kcycle,111.1
+csu_mend,bench_partial_end_ns,4745.19
+csu_mend,bench_partial_start_ns,276.14
+csu_mend,bench_partial_tri_per_kcycle,112.008
+csu_mend,bench_pipes,1
+csu_mend,bench_stall_latency_cycles,48
+csu_mend,bench_unclipped_latency_cycles,48
+csu_mend,bench_unclipped_tri_per_kcycle,333.333
+csu_mend,bench_workload_end_ns,5716.46
+csu_mend,bench_workload_start_ns,276.14
+csu_mend,cell_area_um2,24429.3
+csu_mend,core_area_um2,58378.3
+csu_mend,die_area_um2,60529.2
+csu_mend,excepted_endpoints,1020
+csu_mend,exceptions,16
+csu_mend,hold_slack_ns,0.002084
+csu_mend,max_delays_ns,1.23333
+csu_mend,period_ns,0.83333
+csu_mend,power_mw,223.171
+csu_mend,setup_slack_ns,0.011642
+csu_mend,synth_cells,148555
+csu_mend,timed_endpoints,138572
+csu_mend,unclipped_tri_per_kcycle_at_three_pipes,1000
+csu_mend,wire_length_um,1.21605e+06
 csu_recovery,bench_clip_cycles_per_vertex,15
 csu_recovery,bench_clip_cycles_per_vertex_stress,1.8799
 csu_recovery,bench_cycles,6532
