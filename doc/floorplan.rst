@@ -208,7 +208,11 @@ at a target density of 0.68. The flow times and repairs the slow corner (SS
 libraries, 0.63 V, 100 C) and the fast corner (FF libraries) together, with
 the SRAMs' typical views in both. After the clock tree the constraints are
 read again, so that port budgets count from the mean clock arrival at the
-registers, and setup and hold are repaired with a hold margin of 15 ps.
+registers, and setup and hold are repaired. Releases 1.2 to 1.4 repair
+hold with a margin of 5 ps after the clock tree and 3 ps on the routed
+layout, and mend only the ends below it, which leaves +2.1 ps of hold at
+FF in sign-off on release 1.4 (signoff-mend2). Releases 1.0 and 1.1 used
+15 ps after the tree and 8 ps on the routed layout.
 
 8 Clock tree
 ============
@@ -219,8 +223,8 @@ the slow corner with clock wires estimated at the M4 and M5 values (about
 tree is 30 ps, because every register on a port path must lie within 30 ps
 of the mean arrival, and port budgets count from that mean.
 
-In release 1.3 the tree builder takes sink clusters of up to 60 um and
-may use BUFx16f and BUFx24 as well, which took about 9% of the buffers
+In releases 1.3 and 1.4 the tree builder takes sink clusters of up to
+60 um and may use BUFx16f and BUFx24 as well, which took about 9% of the buffers
 and 20 ps of insertion off release 1.2's tree. Trunk nets (those that
 reach no clock pin of a register or macro) are routed on M4 to M7 and
 leaf nets on M2 to M7, and the tree builder gives the upper half of the
@@ -230,7 +234,7 @@ holds for the leaf nets only.
 
 The unit clock gates hang from the top of the ``core_clk`` tree, one to
 four buffers below the port, and the registers behind them are balanced
-against the rest. The gates that synthesis infers in release 1.3 stand
+against the rest. The gates that synthesis infers from release 1.3 on stand
 below them, each close to its registers, and are balanced the same way. The enable paths of these gates lose the difference
 between the gate's arrival and the register mean (100 ps and more at the
 slow corner), and they hold the worst setup slack of the block.
