@@ -14,20 +14,55 @@ only the supply grid. The figures of this document are given in the
 block's own coordinates, with the origin at the lower-left corner of the
 die in R0.
 
-Four releases stand. Release 1.0 is layout route-final7, the clean
+Five releases stand. Release 1.0 is layout route-final7, the clean
 build of commit 1d7e1c1, whose whole sign-off run with the release bars
 (signoff-release1) ended SIGNOFF PASS. Release 1.1 is that layout with
 ECO 1 (route-eco1), which adds the core idle status of section 2.1 and
 changes nothing else that is seen at the ports. Release 1.2 is a second
 implementation of release 1.1's RTL (route-rel14) that draws less power
-on less area, with the same abstract (section 1.2). Release 1.3 is a
+on less area, with the same abstract (section 1.3). Release 1.3 is a
 third (route-gate1), with clock gates that synthesis infers from
 register enables and a leaner clock tree, again with the same abstract
+(section 1.2). Release 1.4 (route-mend2) mends two faults of that RTL and
+is laid out anew with release 1.3's settings and the same abstract
 (section 1.1). Every figure of this document is from signoff-release1
 unless it names another run; figures that a later release changed are
 given for each release.
 
-1.1 Release 1.3
+1.1 Release 1.4
+---------------
+
+Release 1.4 has release 1.3's function, outline, ports, pins, pin order,
+SRAM placement, keep-out and supply grid, with two mends of the RTL.
+Sign-off's frozen check compares the layout with release 1.1's routed
+layout. The parent sees the changes below against release 1.3.
+
+=================== ===========================================================
+Item                Change in release 1.4
+=================== ===========================================================
+core reset          every vertex write accepted before the 1st edge that
+                    samples rst_n low is in the position cache after the
+                    reset, where release 1.3 could lose writes that waited
+                    behind a triangle (interface document, section 5.2)
+rasterizer stalls   the output pool sends one packet a cycle after a stall, so
+                    the 48-cycle bound holds at every pipe count
+clock latency       the register mean of ``core_clk`` comes 351.2 ps after
+                    ``clk`` at SS and 214.8 ps at FF, against 306.4 and 189.0
+                    ps in release 1.3; ``apb_clk``'s comes 119.7 ps after
+                    ``pclk`` at SS (section 2)
+timing models       new models of every corner (``make handoff``); port
+                    budgets, clocks and modes are unchanged
+power               223.2 mW in all at full load, against 223.1 mW
+hold                the block's own worst hold at FF is +2.1 ps, against
+                    +1.5 ps
+scan chains         16 chains with their ports and flop counts, in the order
+                    of the new tree, so test patterns must be made from the
+                    release 1.4 netlist
+netlist, SPEF, GDS  new, from route-mend2
+abstract (LEF)      unchanged: same outline, pins and obstructions of layers
+=================== ===========================================================
+
+1.2 Release 1.3
 ---------------
 
 Release 1.3 has release 1.1's function, outline, ports, pins, pin order,
@@ -68,7 +103,7 @@ repair, and sign-off's port check covers both directions. Input ports
 have a routed-layout step because the timed placement folded the buffer
 behind ``ras_ready`` into logic once (release 1.2).
 
-1.2 Release 1.2
+1.3 Release 1.2
 ---------------
 
 Release 1.2 has release 1.1's function, outline, ports, pins, pin order,
@@ -95,7 +130,7 @@ netlist, SPEF, GDS  new, from route-rel14
 abstract (LEF)      unchanged: same outline, pins and obstructions of layers
 =================== ===========================================================
 
-Release 1.2 is signed off by run signoff-rel14 (doc/release_history.rst, section 1).
+Release 1.2 is signed off by run signoff-rel14 (release history, section 2).
 
 2 Clocks
 ========
@@ -127,15 +162,17 @@ period without a hold check.
 Port budgets count from the mean arrival of the clock at the block's
 registers, not from the clock pin, so the neighbours' registers must be
 clocked at that point. The insertion delays from the pin to the register
-mean are given below for release 1.3 (route-gate1, the project's clock
-report at each corner) and release 1.0.
+mean are given below for releases 1.4 (route-mend2, the clock report at
+SS and the tree's level report at FF, runs clocktree-mend2), 1.3
+(route-gate1, the clock report at each corner) and 1.0. The ``apb_clk``
+figure of release 1.4 at FF was not measured.
 
-=========== ============= ============= ============= =============
-Clock       1.3, SS       1.3, FF       1.0, SS       1.0, FF
-=========== ============= ============= ============= =============
-core_clk    306.4 ps      189.0 ps      380.1 ps      226.6 ps
-apb_clk     157.9 ps      97.1 ps       84.7 ps       50.2 ps
-=========== ============= ============= ============= =============
+=========== ========== ========== ========== ========== ========== ==========
+Clock       1.4, SS    1.4, FF    1.3, SS    1.3, FF    1.0, SS    1.0, FF
+=========== ========== ========== ========== ========== ========== ==========
+core_clk    351.2 ps   214.8 ps   306.4 ps   189.0 ps   380.1 ps   226.6 ps
+apb_clk     119.7 ps   -          157.9 ps   97.1 ps    84.7 ps    50.2 ps
+=========== ========== ========== ========== ========== ========== ==========
 
 The tree keeps every register within 30 ps of its clock's mean arrival.
 

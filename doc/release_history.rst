@@ -3,15 +3,17 @@ Ganzhou-CSU release history
 ===========================
 
 Ganzhou-CSU is hardened as one flat level, ``csu``, in ASAP7 for 1.2 GHz
-at the SS corner. Three releases are signed off, and release 1.3 is not
-(README, section 1; runs/clock_power_release13.rst). Each later release
-keeps the earlier ones, since ``make`` rebuilds their layouts exactly and
-``make signoff RELEASE=`` signs any of them off again. The releases are
-listed below with the change that each one made.
+at the SS corner. Three releases are signed off, and releases 1.3 and 1.4
+are not. Each later release keeps the earlier ones, and ``make signoff
+RELEASE=`` signs any of them off again. The releases are listed below
+with the change that each one made.
 
 ======= ========================================================== ============
 Release Change                                                     Layout
 ======= ========================================================== ============
+1.4     vertex queue kept through a core reset and output pool at  route-mend2
+        one packet a cycle; not signed off (total-power goal
+        missed)
 1.3     clock gates inferred by synthesis and a leaner tree; not   route-gate1
         signed off (total-power goal missed)
 1.2     release 1.1's RTL laid out again for less power on less    route-rel14
@@ -21,10 +23,91 @@ Release Change                                                     Layout
 1.0     first release                                              route-final7
 ======= ========================================================== ============
 
-1 Release 1.2
+1 Release 1.3
 =============
 
-1.1 Changes
+1.1 Changes and release run
+---------------------------
+
+Release 1.3 lays out release 1.1's RTL a third time, with clock gates
+that synthesis infers from register enables and a leaner clock tree
+(runs/clock_power_release13.rst). Its whole sign-off run with the release
+bars is signoff-gate1, from ``make signoff`` in a clean clone of 5e996a9
+with the build of a clean clone of bf6dc5c. It ended SIGNOFF FAIL on one
+check, the total-power goal (223.06 mW against 218.6 mW), with 29 checks
+passed and its record judged 32 of 32. The own checks of the same
+``make signoff`` passed but the power ratios, on the full-load target.
+Release 1.3 is therefore not signed off. It draws 8.7% less
+standard-cell power than release 1.2 at full load, where the target asked
+15%, and meets every other target. Release 1.4 mends two faults of its
+RTL (section 1.2).
+
+The targets are listed below against release 1.3 (signoff-gate1 and its
+own checks, record-gate1) and release 1.2 (signoff-rel14, own-rel14,
+breakdown-rel14). Every timing and power figure rests on the SRAMs'
+typical-only views and is an estimate there.
+
+============================ ========================== ============================ =========================
+Target                       Specification              Release 1.3                  Release 1.2
+============================ ========================== ============================ =========================
+standard-cell area           at most 24,657 um2 (goal)  24,419 um2, goal passes      24,657 um2
+standard-cell power, full    at most 58.9 mW            63.3 mW (-8.7%), missed      69.3 mW
+load                                                    (power-ratio check fails)
+total power, full load       at most 218.6 mW (goal)    223.06 mW, goal fails        229.0 mW
+register / clock network     reported                   23.7 / 14.7 mW               27.6 / 15.6 mW
+power, full load
+clock insertion (mean, SS)   reported                   306.4 ps, 2,095 buffers      333.0 ps, 2,046 buffers
+                                                        and 359 gates, 8 levels      and 281 gates, 11 levels
+hold buffers                 at most 7,000              1,633                        1,593
+core clock, func, setup      833.33 ps at SS            +11.2 ps SS, +183.3 ps FF    +12.9 ps SS, +186.3 ps FF
+hold, func                   >= 0 with 8 ps uncertainty +15.0 ps SS, +1.5 ps FF      +9.3 ps SS, +2.0 ps FF
+scan shift clock, both ports 10 ns                      setup +315.1 ps SS, hold     setup +342.3 ps SS, hold
+                                                        +1.5 ps FF                   +2.0 ps FF
+port budgets, func           vtx/tri 350 ps, ras 400    met (sign-off slack and      met
+                             ps, APB 2.5 ns             output checks)
+electrical limits            slew 0.32 ns, capacitance, met: worst slew 0.287 ns     met: 0.291 ns
+                             a buffer at each port      at SS; every port buffered
+clock tree                   registers within 30 ps of  21.6 ps; SRAM pins 30.1      25.5 ps; SRAM pins 31.7
+                             the mean; SRAMs 40 +- 20   to 50.8 ps ahead             to 51.2 ps ahead
+                             ps ahead
+static drop at full load     <= 2.4% per rail           pad: VDD 1.30%, VSS 1.44%;   pad: 1.31%, 1.45%; one
+                                                        one point a bump: VDD        point: 2.13%, 2.32%
+                                                        2.09%, VSS 2.29%
+partial load, standard cells <= 45% of full load        43.8% (27.7 mW)              43.1% (29.8 mW)
+idle power, standard cells   <= 15% of full load        4.1% (2.6 mW)                3.9% (2.7 mW)
+no SRAM enabled when idle    none                       none, and no unit gate open  none
+                                                        (RTL and final netlist)
+SLVT share                   <= 32% of cells            24.1%                        23.5%
+scan chains                  16, each shifts            16 pass on the final netlist 16 pass
+memory BIST                  every macro, fail register clean pass and a fault in    the same
+                             per macro                  each of four macro types
+X after reset                no control output unknown  none, RTL and final netlist  none
+coverage                     90% lines and branches     99.5% and 98.9%              99.5% and 98.9%
+mutants                      85% and 70%                100.0% and 90%               100.0% and 90%
+DRC and LVS                  no violation; pins and     0 judged, 0 router; LVS      the same
+                             nets                       passes
+abstract                     outline, ports, pins and   unchanged: frozen check 0    unchanged
+                             pin order of release 1.1   changes; LEF equal to 1.1's
+============================ ========================== ============================ =========================
+
+1.2 Faults found later
+----------------------
+
+Two faults of the RTL that releases 1.0 to 1.3 share were
+found after release 1.3 and are mended in release 1.4
+(runs/reset_latency_release14.rst). A core reset could lose vertex writes
+that waited in the intake behind a triangle held up by a stalled
+rasterizer, however long before the reset they were accepted. At three
+and four pipes a one-edge rasterizer stall could make triangles loaded
+after it take up to 75 cycles, where the bound is 48. Release 1.3 was
+also built again from its commit in the session of release 1.4 and gave
+a different DEF, from a different synthesized netlist, while releases
+1.0 to 1.2 rebuilt exactly (runs/reset_latency_release14.rst, section 4).
+
+2 Release 1.2
+=============
+
+2.1 Changes
 -----------
 
 Release 1.2 is a second implementation of release 1.1's RTL that draws
@@ -47,9 +130,9 @@ flow/recovery/config.mk, the hooks flow/recovery and
 tools/hold_policy.tcl and tools/port_policy.tcl, and the record of each
 step is runs/recovery_release12.rst. Release 1.0 and 1.1 are built as
 before, and ``make`` rebuilds route-final7 and route-eco1 with the same
-DEF checksums (section 1.5).
+DEF checksums (section 2.5).
 
-1.2 Release run
+2.2 Release run
 ---------------
 
 The release run of release 1.2 is signoff-rel14, ``make signoff`` in a
@@ -64,12 +147,12 @@ ended with the line below, so release 1.2 is signed off.
 
 Its record check judged route-rel14 against the rows of record-rel12 and
 record-size (32 of 32 within 2%). Every own check passed on route-rel14
-(own-rel14, section 1.5). The first release run, signoff-rel12 on
+(own-rel14, section 2.5). The first release run, signoff-rel12 on
 route-rel13, had failed on slew and on the port buffer of ``ras_ready``,
 and the clock report of route-rel13 had failed too
 (runs/recovery_release12.rst, sections 7 and 8).
 
-1.3 Targets
+2.3 Targets
 -----------
 
 The targets are listed below against release 1.2 and release 1.1. The
@@ -118,7 +201,7 @@ abstract                     outline, ports, pins and   unchanged: frozen check 
                              pin order of release 1.1   LEF equal to release 1.1's
 ============================ ========================== ================================== ==================================
 
-1.4 Runs
+2.4 Runs
 --------
 
 The runs of release 1.2 are listed below (runs/runs.csv).
@@ -153,7 +236,7 @@ ci14                 ``.ci/run`` from a clean clone of 3a2eac2: 10 of 10 steps
 signoff-eco1-release release 1.1's whole run with the release bars
 ==================== =========================================================
 
-1.5 Notes on the figures
+2.5 Notes on the figures
 ------------------------
 
 ``make`` still rebuilds the earlier releases exactly. The clean build of
@@ -200,7 +283,7 @@ Release Whole run               Own checks                         Runs
 1.0     2 h 1 min (three jobs)  65 min                             signoff-release1
 ======= ======================= ================================== =====================
 
-1.6 Layout picture
+2.6 Layout picture
 ------------------
 
 The layout picture of the README (doc/layout.png) shows route-rel14. It
@@ -228,7 +311,7 @@ edge, the clip store in the centre south, the descriptor macros in the
 centre north and the packet pool at the east edge. The black square is
 the keep-out for the thermal sensor.
 
-1.7 Open items
+2.7 Open items
 --------------
 
 signoff/pending held no row at release 1.2. What was not run or stays
@@ -238,7 +321,7 @@ weak is listed below.
   or 1.2. Its last whole run, at 93b8334, was stopped after 23 passed
   checks for memory, so its drc, routing, mutants, gatesim, goals and
   record checks were not rerun after the testbench gained the farplane
-  case (section 2.4). ``make signoff RELEASE=1.0`` runs it.
+  case (section 3.4). ``make signoff RELEASE=1.0`` runs it.
 * The registers and their clock network draw most of the standard-cell
   power that release 1.2 keeps (27.3 and 19.1 of 78.8 mW in release
   1.1). Every register takes the clock in every cycle, since synthesis
@@ -287,7 +370,7 @@ weak is listed below.
   ``pclk`` edge late. The time from a stream that ends in triangles
   without packets to CORE_IDLE 1 has no stated bound.
 * The drop at the specification's 3 mW per SRAM is an estimate from the
-  measured drop, not a run (section 2.5).
+  measured drop, not a run (section 3.5).
 * The rate at three pipes is from simulation of the RTL, and there is no
   layout with three pipes.
 * The top-level testbench may not look inside the block, so its clip
@@ -300,10 +383,10 @@ weak is listed below.
 * DRC ran on the windows that the command draws (131 of 651), and the
   rest of the die was not checked.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
-2.1 Changes
+3.1 Changes
 -----------
 
 Release 1.1 is release 1.0 with ECO 1, which adds STATUS bit 4,
@@ -320,7 +403,7 @@ of the clock tree and in existing scan chains, and routes only the new
 and touched nets. No cell of the release layout moved, went or changed
 size. Layout route-eco1 is the result.
 
-2.2 Release run
+3.2 Release run
 ---------------
 
 The release 1.1 run is the ECO's whole sign-off run signoff-eco1, made
@@ -340,15 +423,15 @@ passed on route-eco1 in the same clone (run own-eco1). The commits after
 376b10b change only documents, run records, CI and the order of the runs
 in ``make signoff``. The whole run of release 1.1 with the release bars,
 signoff-eco1-release at 59b7d5f, passed later (30 passed, record judged,
-section 1.4).
+section 2.4).
 
-2.3 Targets
+3.3 Targets
 -----------
 
 The targets are listed below against release 1.1 and release 1.0. The
-release 1.1 figures come from the runs of section 2.4, the release 1.0
+release 1.1 figures come from the runs of section 3.4, the release 1.0
 figures from signoff-release1 and the own checks at 6ced91b on
-route-final7 (section 3). Every timing and power figure rests on the
+route-final7 (section 4). Every timing and power figure rests on the
 SRAMs' typical-only views and is an estimate there.
 
 ============================ ======================== ================================ ================================
@@ -420,7 +503,7 @@ CORE_IDLE                    lag stated and checked   to 0 within 2 clk + 3 pclk
                                                       STATUS read of every run judged
 ============================ ======================== ================================ ================================
 
-2.4 Runs
+3.4 Runs
 --------
 
 The runs of release 1.1 are listed below (runs/runs.csv). The ECO's
@@ -448,7 +531,7 @@ signoff-base-part   the whole run of the release layout at 93b8334 (same
 bench-pipes3        ``make bench-pipes PIPES=3`` on the RTL (simulation only)
 =================== ==========================================================
 
-2.5 Notes on the figures
+3.5 Notes on the figures
 ------------------------
 
 The README of release 1.0 gave 159.8 mW of SRAM power at full load,
@@ -474,16 +557,16 @@ pipes the triangle port takes one triangle in every cycle of the window,
 so the run shows the target reached but no margin above it. No layout at
 three pipes exists.
 
-2.6 Open items
+3.6 Open items
 --------------
 
 The open items below stood in the README of release 1.1 (commit
 59b7d5f), when signoff/pending held no row. The item on the release bars
-was closed by signoff-eco1-release (section 2.2).
+was closed by signoff-eco1-release (section 3.2).
 
 * The whole sign-off run of the release layout at this release was
   stopped after 23 passed checks, so that the ECO's whole run could have
-  the memory (section 2.4). Its drc, routing, mutants, gatesim, goals and
+  the memory (section 3.4). Its drc, routing, mutants, gatesim, goals and
   record checks were not rerun after the testbench gained the farplane
   case. ``make signoff`` now runs the two whole runs one after the other.
 * Setup at SS is +8.0 ps on route-eco1 against +9.1 ps on route-final7,
@@ -509,7 +592,7 @@ was closed by signoff-eco1-release (section 2.2).
   its figures (``--record``), so its record check was not judged and the
   release bars were not applied to it.
 * The drop at the specification's 3 mW per SRAM is an estimate from the
-  measured drop, not a run (section 2.5).
+  measured drop, not a run (section 3.5).
 * The rate at three pipes is from simulation of the RTL, and there is no
   layout with three pipes.
 * The top-level testbench may not look inside the block, so its clip
@@ -522,10 +605,10 @@ was closed by signoff-eco1-release (section 2.2).
 * DRC ran on the windows that the command draws (131 of 651), and the
   rest of the die was not checked.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
-3.1 Release run
+4.1 Release run
 ---------------
 
 Release 1.0 is commit abab350, and it is signed off. Its figures come
@@ -548,13 +631,13 @@ check. The sign-off run's inputs are the same at 1d7e1c1, 6ced91b and
 abab350, and the commits after 6ced91b change only documents and run
 records. The run and its excerpts are in runs/signoff_release1.rst.
 
-3.2 Targets
+4.2 Targets
 -----------
 
 The figures of release 1.0 stand in the Release 1.0 column of the table
-in section 2.3.
+in section 3.3.
 
-3.3 Notes on the figures
+4.3 Notes on the figures
 ------------------------
 
 The DRC check runs the deck on the 131 of the die's 651 windows that the
@@ -568,7 +651,7 @@ described in doc/integration.rst, section 8. The RTL is frozen at commit
 GDS in about fifteen minutes at four threads, at which it repeats
 exactly.
 
-3.4 Open items
+4.4 Open items
 --------------
 
 The open items below stood in the README of release 1.0 (commit
