@@ -125,7 +125,7 @@ BIST against traffic                       No transfer is accepted after the 4th
                                            march test runs. The position cache holds no valid vertex afterwards.
 Commit or BIST start while either is busy  Refused with PSLVERR, no effect.
 Shadow write while a commit is busy        Refused with PSLVERR, no effect. Shadow writes during a BIST are taken.
-Core reset alone (rst_n)                   See 5.2. Everything in flight in the core is lost.
+Core reset alone (rst_n)                   See 5.2. Every triangle and packet in flight in the core is lost.
 APB reset alone (presetn)                  See 5.3. Traffic goes on. A commit stands only if the core copied the
                                            shadows before it saw the request withdrawn.
 Both resets                                Both of the above. After both end the block is as after power-up,
