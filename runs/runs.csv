@@ -102,3 +102,20 @@ signoff-gate1,5e996a9,route,11.2,0,1.5,0,0,58378,make signoff in a clean clone w
 own-rel16,5e996a9,route,,,,,,58378,own checks of signoff-gate1's make signoff on route-gate1: all pass but power ratios (full load 63.3 mW over 58.9; partial 43.8% idle 4.1%); clock report 21.6 ps; SLVT 24.1%; 16 chains; BIST; one point VDD 2.09% VSS 2.29%; 1633 hold buffers; the hold report read apb_clk paths only (mended in 2810484 and run again on route-gate1 as hold-gate1)
 hold-gate1,2810484,route,,,-1.3,,,58378,make hold-report on route-gate1 with the mended script: worst hold at FF by class scan shift 4.0 register 3.3 SRAM 26.4 gate enables 38.7 from inputs 10.1 to outputs -1.3 ps (SDC budgets; sign-off's output hold at FF +35.7 ps)
 ci16,e8c4ecc,route,,,,,0,58378,.ci/run from a clean clone with an empty HOME at the last documents commit: 10 of 10 steps in 13 min 27 s; release 1.3 DEF equal to route-gate1's
+rebuild-gate2,82e0125,route,0.7,0,3.3,0,0,58378,make gating in a fresh build folder at the release 1.3 commit state: DEF f788c089 where route-gate1 is 94aa8835 (same tool versions); routed check setup SS +0.7 ps (route-gate1 +5.0); synthesis 148453 cells twice the same netlist; insertion at SS 306.4 ps as route-gate1
+probe-stall,86fe11b,,,,,,,,throughput run at four pipes with ras_ready low on one edge (bench copy outside the project): triangles loaded after the stall take 69 cycles on release 1.3's RTL and 41 on the mended RTL; 2 to 5 edge stalls 43 to 45 cycles counting triangles loaded in the stall
+route-mend1,86fe11b,route,-2.5,-4.9,3.2,0,0,58378,first layout of release 1.4 (mended RTL; release 1.3's settings): DEF 450c9160; routed check setup SS -2.5 ps on ras_ready to u_output_queue.out_main[86] (flow timer +5.3 ps after the swaps); the port reference register was picked after the tree
+route-mend2,86fe11b,route,1.4,0,3.2,0,0,58378,release 1.4 layout: route-mend1 with the constraints read again before the threshold swaps; DEF 263ad9ef; routed check setup SS +1.4 ps (tri_data[10] to u_intake.fresh_cost[1]); 148577 synthesized cells and 109 inferred gates; clock bounds -22.0 to +28.5 ps, SRAM pins 41.2 to 54.0 ps ahead
+slack-mend2,86fe11b,route,11.6,0,2.1,0,0,58378,signoff --only slack electrical on route-mend2: PARTIAL, both pass; setup +11.6 ps, hold +2.1 ps
+eq-mend2,86fe11b,route,,,,,,58378,make mend-equivalence on route-mend2: EQUIVALENT (exit 0), scan_en held at 0, gates from the hints
+record-mend2,86fe11b,route,11.6,0,2.1,0,0,58378,signoff --only design size structure placement slack constrained exceptions power routing goals --record on route-mend2: 9 passed; goals failed on power_mw 223.17 (at most 218.6) and the bench figures that this run does not measure; 13 rows of csu_mend written
+bench-mend2,86fe11b,,,,,,,,signoff --only lock design bench coverage mutants goals --record: lock design bench (12 runs) coverage (99.5% lines 98.9% branches) mutants (30 of 30, 18 of 20 control) pass; goals failed on the figures that this run does not measure and on power_mw; 18 rows written
+tests-mend,57ab61d,,,,,,,,bench with the new tests on release 1.3's RTL and the mended RTL at one three and four pipes: reset (reset_vertex) fails at 1 3 4 on 1.3 and passes mended; latency (stall) fails at 3 and 4 on 1.3 (69 cycles) and passes mended (43 at four pipes, 48 at one); hand mutants (reads during reset, retirement dropped while a read waits) pass the first tests and fail the second
+rebuild-rel17,643b2c6,route,,,,,,58378,make eco and make recovery in the working build: release 1.0 DEF 3e972511, release 1.1 9891ff0e, release 1.2 1423f1df, each equal to its record
+ci17,1e69ccc,route,,,,,0,58378,.ci/run from a clean clone with an empty HOME: 11 of 11 steps in 30 min 57 s beside a whole sign-off run; release 1.4 DEF equal to route-mend2's (263ad9ef)
+clocktree-mend2,643b2c6,route,,,,,,58378,flow/clock_levels.tcl on route-mend2 with its SPEF and no derates: core_clk register mean 351.2 ps at SS (330.3 to 378.3) and 214.8 ps at FF (199.3 to 239.4); registers 7 to 10 cells below the port; SRAM pins 305.8 ps mean at SS
+signoff-mend2,643b2c6,route,11.6,0,2.1,0,0,58378,make signoff in a clean clone with the build of the working tree (only the ECO reference netlist rebuilt): SIGNOFF FAIL csu_mend (29 passed; failed: goals on power_mw 223.17 against 218.6; record 33 of 33); frozen 0 changes; drop VDD 1.29% VSS 1.42%; 1 h 29 min beside ci17 for its first 20 minutes
+own-mend2,643b2c6,route,,,,,,58378,own checks of signoff-mend2's make signoff on route-mend2: all pass but power ratios (full load 63.4 mW over 58.9; partial 44.0% idle 4.1%); clock report 27.2 ps (SRAM leads 39.3 to 51.4); SLVT 24.6%; 16 chains; BIST; one point VDD 2.09% VSS 2.27%; 1409 hold buffers; hold by class at FF scan shift 3.2 register 3.2 SRAM 24.3 gate enables 28.8 inputs 7.1 outputs 16.7 ps
+handoff-mend2,643b2c6,route,,,,,,58378,make handoff (release 1.4) in the working tree: 44 passed 0 failed in 6 min 23 s
+bench-mend3,57ab61d,,,,,,,,signoff --only lock design bench coverage mutants --record with the strengthened tests: 5 passed; bench 12 runs; coverage 99.6% lines 99.1% branches; mutants 30 of 30 and 18 of 20 control; bench rows unchanged
+ci18,14ae863,route,,,,,0,58378,.ci/run from a clean clone with an empty HOME at the strengthened tests: 11 of 11 steps in 26 min 13 s beside signoff-mend3; coverage 99.6% lines 99.1% branches and mutants 30 of 30 and 18 of 20 control in its bench step; release 1.4 DEF equal to route-mend2's
