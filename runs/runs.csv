@@ -119,3 +119,5 @@ own-mend2,643b2c6,route,,,,,,58378,own checks of signoff-mend2's make signoff on
 handoff-mend2,643b2c6,route,,,,,,58378,make handoff (release 1.4) in the working tree: 44 passed 0 failed in 6 min 23 s
 bench-mend3,57ab61d,,,,,,,,signoff --only lock design bench coverage mutants --record with the strengthened tests: 5 passed; bench 12 runs; coverage 99.6% lines 99.1% branches; mutants 30 of 30 and 18 of 20 control; bench rows unchanged
 ci18,14ae863,route,,,,,0,58378,.ci/run from a clean clone with an empty HOME at the strengthened tests: 11 of 11 steps in 26 min 13 s beside signoff-mend3; coverage 99.6% lines 99.1% branches and mutants 30 of 30 and 18 of 20 control in its bench step; release 1.4 DEF equal to route-mend2's
+signoff-mend3,57ab61d,route,11.6,0,2.1,0,0,58378,make signoff in a clean clone with the build of signoff-mend2's clone (only the ECO reference netlist rebuilt) at the strengthened tests: SIGNOFF FAIL csu_mend (29 passed; failed: goals on power_mw 223.17 against 218.6; record 33 of 33); every figure equal to signoff-mend2's but coverage 99.6% lines 99.1% branches; 1 h 26 min beside ci18 for its first 26 minutes
+own-mend3,57ab61d,route,,,,,,58378,own checks of signoff-mend3's make signoff on route-mend2: all pass but power ratios (full load 63.4 mW over 58.9; partial 44.0% idle 4.1%); 1409 hold buffers; SLVT 24.6%; 16 chains; X and idle SRAM on RTL and netlist; BIST
